@@ -12,7 +12,7 @@ BANK_CORES ?= 4
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_CORES)
 
-# The placed quad's abstract, from flow/quad.mk
+# The routed quad's abstract and timing models, from flow/quad.mk's quad-views
 QUAD_ABSTRACT ?= $(BANK_ROOT)/build/qam_quad
 BANK_QUAD_VIEWS = $(QUAD_ABSTRACT)/qam_quad.lef \
   $(foreach corner,slow typ fast,$(QUAD_ABSTRACT)/qam_quad_$(corner).lib)
@@ -25,9 +25,14 @@ BANK_QUAD_VIEWS = $(QUAD_ABSTRACT)/qam_quad.lef \
 bank-synth: $(QUAD_SRAM_LIBS)
 	$(BANK_ORFS) $(BANK_SYNTH_NETLIST)
 
+# The block reads the routed quad's views only
 bank-views:
 	@for view in $(BANK_QUAD_VIEWS); do \
-	  test -f $$view || { echo "bank: missing quad view $$view (make quad-abstract)"; exit 1; }; \
+	  test -f $$view || { echo "bank: missing quad view $$view (make quad-views)"; exit 1; }; \
+	done
+	@for corner in slow typ fast; do \
+	  head -n 1 $(QUAD_ABSTRACT)/qam_quad_$$corner.lib | grep -q 'from the routed quad' \
+	  || { echo "bank: qam_quad_$$corner.lib is not a routed quad's view (make quad-views)"; exit 1; }; \
 	done
 
 bank-floorplan: bank-synth bank-views

@@ -462,8 +462,8 @@ for 2.82 ns and 2.35 ns inside the quad, where the placed view asked for
 Views for the top
 -----------------
 
-The make target ``quad-abstract`` writes the placed quad's views, one corner
-to a session, into ``build/qam_quad/``:
+The top reads only the routed quad's views, which ``quad-views`` writes
+into ``build/qam_quad/``, one corner to a session:
 
 .. list-table::
    :header-rows: 1
@@ -474,18 +474,15 @@ to a session, into ``build/qam_quad/``:
      - abstract with pins, supply straps and obstructions
    * - ``qam_quad_slow.lib``, ``qam_quad_typ.lib``, ``qam_quad_fast.lib``
      - timing models at each corner, libraries ``qam_quad_slow`` and so on
-   * - ``results/ihp-sg13g2/qam_quad/base/3_place.odb``
-     - the placed database
 
 The timing models are written without input drivers, since the top supplies
-its own, and with ideal clocks. With ideal clocks the root gate's output
-drives every gated sink as one unbuffered wire, which shows as a clock path
-of about 37 ns at the slow corner, so these views serve only to start the
-top's floorplan. The make target ``quad-views`` writes the same files from
-the routed quad, one corner to a session, from its extracted parasitics
-with the tree built: the clock path is then 2.25 ns (rise) and 2.41 ns
-(fall) at the slow corner. Both targets write the same files, so the one
-run last decides which views the top reads.
+its own, from the extracted parasitics with the tree built: the clock path
+is then 2.25 ns (rise) and 2.41 ns (fall) at the slow corner. Each model's
+first line names the routed quad as its source, and the top's flow stops
+on a view without that line. Views of the placed quad were used while the
+top's floorplan was first laid out. With ideal clocks the root gate's
+output drove every gated sink there as one unbuffered wire, which showed as
+a clock path of about 37 ns, so those views are no longer written.
 
 Building and checking
 ---------------------
@@ -520,9 +517,6 @@ times are for four threads on the full RTL.
      - placed timing in ``func`` and ``shift``, setup at the slow corner and
        hold at both
      - 15 s
-   * - ``quad-abstract``
-     - the views for the top
-     - 0.5 min
    * - ``quad-image``
      - ``build/qam_quad/qam_quad_placed.png``
      - 2 s

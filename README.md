@@ -144,7 +144,7 @@ threads and four sign-off cores. Other targets:
 | `make coeffs` | regenerate the SRRC coefficient ROM |
 | `make vectors` | regenerate the model's reference vectors in `tests/cases/model` |
 | `make bench`, `make mutants`, `make coverage` | testbench, mutants and coverage on the RTL at both levels |
-| `make quad-place`, `make quad-abstract` | quad through placement, and its placed abstract for the top |
+| `make quad-place` | quad through placement |
 | `make quad-final`, `make quad-views` | quad through clock tree, routing, fill and GDS, and its routed views, one corner to a session |
 | `make bank-place`, `make bank-final` | top level through placement, and through clock tree, routing, fill and GDS |
 | `make quad-report-routed`, `make bank-report-routed` | routed timing of a level in every reading |
