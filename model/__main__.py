@@ -1,4 +1,4 @@
-"""Command line: python3 -m model vectors DIR, or python3 -m model samples ..."""
+"""Command line: python3 -m model vectors DIR, samples ..., or quality"""
 
 import argparse
 import pathlib
@@ -6,6 +6,7 @@ import sys
 
 from .channel import channel_samples
 from .checksum import make_test_packet
+from .srrc import filter_quality
 
 VECTOR_SAMPLES = 4000
 TEST_PACKETS = 8
@@ -48,9 +49,19 @@ def main(argv=None):
     samples.add_argument("--count", type=int, default=VECTOR_SAMPLES)
     samples.add_argument("--taps", type=int, default=10)
 
+    quality = commands.add_parser("quality", help="print the quantized transmit filter's figures for both roll-offs")
+    quality.add_argument("--taps", type=int, default=10)
+
     arguments = parser.parse_args(argv)
     if arguments.command == "vectors":
         write_vectors(arguments.directory, arguments.taps)
+    elif arguments.command == "quality":
+        print("rolloff  taps  MER (dB)  passband ripple (dB)  stopband from edge (dB)  from edge + 0.1 (dB)")
+        for rolloff_012 in (False, True):
+            figures = filter_quality(arguments.taps, rolloff_012)
+            print(f"{figures['rolloff']:7.2f}  {figures['taps']:4d}  {figures['mer_db']:8.2f}  "
+                  f"{figures['passband_ripple_db']:20.3f}  {figures['stopband_db_from_edge']:23.2f}  "
+                  f"{figures['stopband_db_from_edge_plus_0p1']:20.2f}")
     else:
         packets = [make_test_packet(arguments.channel, index) for index in range(arguments.packets)]
         segment = (arguments.qam256, arguments.depth, packets)

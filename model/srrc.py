@@ -53,3 +53,48 @@ def srrc_coefficients(taps, rolloff_012):
             raise ValueError("coefficient outside 12 bits")
         table.append(row)
     return table
+
+
+def interleaved_response(table):
+    """The 4 x TAPS table put back in time order as one response."""
+    taps = len(table[0])
+    response = numpy.zeros(PHASES * taps)
+    for phase in range(PHASES):
+        for k in range(taps):
+            response[PHASES * k + phase] = table[phase][k]
+    return response
+
+
+def filter_quality(taps, rolloff_012):
+    """Figures of the quantized filter, frequencies in units of the symbol rate.
+
+    The MER is that of the symbol samples after an ideal, unwindowed SRRC
+    receive filter of 80 symbols, so it counts the transmit filter's own
+    intersymbol interference and nothing else.
+    """
+    rolloff = ROLLOFF_256QAM if rolloff_012 else ROLLOFF_64QAM
+    response = interleaved_response(srrc_coefficients(taps, rolloff_012))
+
+    points = 8192
+    spectrum = numpy.abs(numpy.fft.rfft(response, points))
+    spectrum /= spectrum[0]
+    frequencies = numpy.arange(len(spectrum)) * PHASES / points
+    decibels = 20 * numpy.log10(numpy.maximum(spectrum, 1e-12))
+    passband = decibels[frequencies <= (1 - rolloff) / 2]
+    edge = (1 + rolloff) / 2
+
+    length = PHASES * 80
+    receive = numpy.array([srrc_impulse((n - (length - 1) / 2) / PHASES, rolloff) for n in range(length)])
+    cascade = numpy.convolve(response, receive)
+    peak = int(numpy.argmax(numpy.abs(cascade)))
+    symbols = cascade[peak % PHASES::PHASES]
+    interference = numpy.sum(symbols ** 2) - cascade[peak] ** 2
+
+    return {
+        "rolloff": rolloff,
+        "taps": taps,
+        "mer_db": 10 * math.log10(cascade[peak] ** 2 / interference),
+        "passband_ripple_db": float(numpy.max(passband) - numpy.min(passband)),
+        "stopband_db_from_edge": float(-numpy.max(decibels[frequencies >= edge])),
+        "stopband_db_from_edge_plus_0p1": float(-numpy.max(decibels[frequencies >= edge + 0.1])),
+    }

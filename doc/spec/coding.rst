@@ -727,6 +727,11 @@ The window, the centring and the scale are our choice. The tables give:
 Here MER is the ratio of the wanted symbol to the intersymbol interference
 after an ideal long matched receive filter, and the stopband is the highest
 sidelobe beyond the band edge (1 + ρ)/2 plus 0.1 times the symbol rate.
+The command ``python3 -m model quality --taps 10`` computes them from the
+model's own tables, together with the passband ripple (0.18 dB at 0.18 and
+0.59 dB at 0.12 for the design's ``TAPS`` = 10) and the highest sidelobe
+right from the band edge (-19.3 dB and -15.1 dB). The figures for
+``TAPS`` = 10 above were given by that command on the released model.
 
 Note that the fixed arithmetic leaves much headroom. The largest sum of
 coefficient magnitudes of a phase is 3,796 in the 0.18 tables and 1,978 in
