@@ -731,7 +731,7 @@ The command ``python3 -m model quality --taps 10`` computes them from the
 model's own tables, together with the passband ripple (0.18 dB at 0.18 and
 0.59 dB at 0.12 for the design's ``TAPS`` = 10) and the highest sidelobe
 right from the band edge (-19.3 dB and -15.1 dB). The figures for
-``TAPS`` = 10 above were given by that command on the released model.
+``TAPS`` = 10 above come from that command.
 
 Note that the fixed arithmetic leaves much headroom. The largest sum of
 coefficient magnitudes of a phase is 3,796 in the 0.18 tables and 1,978 in
