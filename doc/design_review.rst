@@ -151,3 +151,104 @@ the plan added rows S1 to S3.
        at five in six cycles (0.83 pairs per cycle per quad). The every-cycle
        run ``workload`` measures throughput only.
      - bench runs ``load`` and ``idle``; idle power script of the full pass
+
+Clock gates after the RTL freeze
+--------------------------------
+
+The idle power check of run make-signoff-2 missed its limit (16.26% of the
+load power, against 15%), and most of the excess at the top was flops that
+are clocked in every cycle but change only on an event. So the event
+counters, ``CHAN_CFG``, ``MALFORMED`` and the TS FIFO storage got clock gates
+of their own (specification, Top level, section Clock gating). This is an RTL
+change after the freeze, made because idle power missed, and it changes the
+plan's top gating, which gated only the buffer writes and the symbol feeds.
+On the top's synthesis netlist the idle power check gives 8.51% with the
+gates against 16.66% without them, an estimate without wires or clock tree
+(specification, Top level, section Clock gating). The rows below are the
+cases that the change was tried against. G1 and G2
+are faults found in its first version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A simulation from a random start state holds the core reset low from
+       time zero. With gates that opened on events alone, the counters,
+       ``CHAN_CFG`` and ``MALFORMED`` saw neither a clock edge nor a reset
+       edge and kept their random values, so ``MALFORMED`` read 0x4547 after
+       the reset. Silicon clears them by level, so the simulation no longer
+       matched it.
+     - moderate
+     - ``reset_done``, cleared by the core reset, holds every core gate of
+       the change open during the reset and for one cycle after it.
+     - unit testbench ``registers`` from a random start (66 errors before
+       the fix, none after); bench run ``resets`` case ``start`` (all 65
+       event counters after each core reset, random start)
+   * - G2
+     - ``test_mode`` holds every gate open. With the write condition taken
+       off the flops, the FIFO entries stored ``ts_data`` in every cycle of
+       a functional run in ``test_mode``, and ``CHAN_CFG`` would have loaded
+       the write data in every cycle.
+     - serious
+     - The FIFO entries and ``CHAN_CFG`` keep their write condition on the
+       flops, so a gate only decides whether a clock edge arrives.
+     - bench run ``resets`` case ``ts`` (its test-mode part showed 8 errors
+       on the first version; its log is now the same as on the frozen RTL,
+       whose own errors in that run are open)
+   * - G3
+     - An underrun pulse in the first cycle after the core reset is
+       released.
+     - none
+     - ``reset_done`` is still low in that cycle, so the gate is open anyway,
+       and from the next cycle the event alone opens it. The count is the one
+       the ungated clock gave.
+     - no directed run; the block testbench does not yet check the counters
+       in the first cycles after a reset
+   * - G4
+     - A counter event in the same cycle as the read that samples that
+       counter.
+     - none
+     - The counter changes at the same edge as on the ungated clock, so the
+       read returns the value before the event. Its clock now comes through
+       a gate, later than that of the sampling register, which is a hold
+       margin and not a setup loss.
+     - no directed run yet; hold by the flow's timing after the clock tree
+   * - G5
+     - Scan shift with every functional enable held low, as the scan check
+       forces it.
+     - none
+     - Every gate has its test enable on ``test_mode``, so the 1,728 gated
+       flops shift. The flow's floorplan check fails any gate whose test
+       enable does not come from ``test_mode``.
+     - scan shift check and floorplan check (not yet run on this change)
+   * - G6
+     - A ``CHAN_CFG`` write in the cycle its gate opens, and a null packet
+       event of that channel in the same cycle.
+     - none
+     - The gate's enable is the write condition of that cycle, so its first
+       edge is the one that applies the write, as before. The event is taken
+       with the enable as it was before that edge.
+     - bench run ``regs``; unit testbench ``registers`` (every register,
+       strobes, a write and a read in one cycle, random events)
+   * - G7
+     - A flush request seen in the ``ts_clk`` cycle in which a beat is
+       written.
+     - none
+     - The entry gate follows the same write and pointer as the store, so
+       the entry is written and the pointer restarts, as before.
+     - unit testbench ``ts_path`` (each reset alone and both in every other
+       beat, three ``ts_clk`` phases); bench runs ``resets``
+   * - G8
+     - With every channel disabled, packets keep arriving (the case of R6).
+       A counter gate that followed the channel enables would lose the
+       drops.
+     - none
+     - The counter gates open on the events themselves, which the ungated
+       packet writer still raises.
+     - bench run ``idle``

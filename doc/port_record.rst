@@ -61,11 +61,30 @@ Clock gates
      - 1
      - sky130_fd_sc_hd__sdlclkp_1
      - sg13g2_slgcp_1
+   * - event counter gate, one per channel
+       (``u_counters.g_channel[c].u_gate``)
+     - 16
+     - sky130_fd_sc_hd__sdlclkp_1
+     - sg13g2_slgcp_1
+   * - ``CHAN_CFG`` gate, one per channel (``u_registers.g_config[c].u_gate``)
+     - 16
+     - sky130_fd_sc_hd__sdlclkp_1
+     - sg13g2_slgcp_1
+   * - ``MALFORMED`` gate (``u_registers.u_malformed_gate``)
+     - 1
+     - sky130_fd_sc_hd__sdlclkp_1
+     - sg13g2_slgcp_1
+   * - TS FIFO entry gate, one per entry (``u_ts_ingress.g_entry[n].u_gate``)
+     - 16
+     - sky130_fd_sc_hd__sdlclkp_1
+     - sg13g2_slgcp_1
 
 Both cells are latch-based gates with a test enable, which ``clock_gate``
 ties to ``test_mode``. The IHP platform lists sg13g2_slgcp_1 as a cell that
 synthesis must not use, so the wrapper instantiates it by name and the gate
-never comes from inference.
+never comes from inference. The 49 gates of the last four rows were added
+after the RTL freeze to bring down the idle power (specification, Top level,
+section Clock gating). Both kits take them through the same wrapper.
 
 Synthesized area
 ----------------
@@ -76,7 +95,10 @@ tree flat with sky130hd at 11.111 ns (90 MHz) and writes its netlist to
 of the top (``make bank-synth``) and of the quad (``make quad-synth``), with
 the quads as black boxes at the top. Both use the flow's area script for
 ABC. Buffers that synthesis added are counted apart, because the IHP flow
-removes them before placement. Memory areas are the macros' own.
+removes them before placement. Memory areas are the macros' own. The top and
+the reference were synthesized from the RTL with the clock gates added after
+the freeze, and the quad figures are from the synthesis of run
+make-signoff-2, whose quad RTL is the same.
 
 .. list-table::
    :header-rows: 1
@@ -88,20 +110,20 @@ removes them before placement. Memory areas are the macros' own.
      - 72, 20,486,770 um\ :sup:`2`
      - 18, 4,751,031 um\ :sup:`2`
    * - clock gates
-     - 5, 94 um\ :sup:`2`
-     - 5, 154 um\ :sup:`2`
+     - 54, 1,013 um\ :sup:`2`
+     - 54, 1,666 um\ :sup:`2`
    * - standard cells without buffers, top
      - flat, in the whole tree
-     - 21,144 cells, 359,777 um\ :sup:`2`
+     - 21,158 cells, 362,016 um\ :sup:`2`
    * - standard cells without buffers, one quad
      - flat, in the whole tree
-     - 21,336 cells, 312,478 um\ :sup:`2`
+     - 22,165 cells, 323,894 um\ :sup:`2`
    * - standard cells without buffers, whole tree
-     - 94,609 cells, 823,453 um\ :sup:`2`
-     - 106,488 cells, 1,609,689 um\ :sup:`2`
+     - 100,021 cells, 852,256 um\ :sup:`2`
+     - 109,818 cells, 1,657,592 um\ :sup:`2`
    * - synthesis buffers
-     - 4,536 cells, 18,182 um\ :sup:`2`
-     - 1,702 at the top and 2,066 in each quad
+     - 4,264 cells, 16,819 um\ :sup:`2`
+     - 1,658 at the top and 2,248 in each quad
 
 One sky130 macro is 683.10 x 416.54 um (284,538 um\ :sup:`2`) and one IHP
 macro 784.48 x 336.46 um (263,946 um\ :sup:`2` in its Liberty view), so the
@@ -114,6 +136,7 @@ size of its sky130hd counterpart (a two-input NAND is 7.3 against
 IHP library has no enable flop, so every register with an enable takes a
 multiplexer in front of it where sky130hd has edfxtp. The reference is flat,
 while the IHP syntheses keep every module of the top and the quad's larger
-modules whole. The flop counts agree to within five (17,170 on sky130, 4,339 at the
-top and 3,209 in each quad on IHP, 17,175 in all), so the difference in
-area lies in the logic between the flops and in the cell sizes.
+modules whole. The flop counts agree to within six (17,419 on sky130, 4,341
+at the top and 3,271 in each quad on IHP, 17,425 in all), so the difference
+in area lies in the logic between the flops and in the cell sizes. The flat
+reference merges the two ``reset_done`` flops of the top into one.

@@ -120,13 +120,17 @@ The RTL is frozen from the first full pass on, in which both levels went
 through layout to GDS and sign-off. That pass made no RTL change. Its
 timing, scan and electrical misses were in the flow, such as a scan chain
 that ended on a register without a reset, and those that were mended were
-mended there. The idle power miss (16.25% of the load power, against 15%)
-is left open: 4.5 mW of the idle figure are the event counters, which run on
-the ungated core clock (Top level, section Clock gating),
-and most of the rest is the top's clock tree and port buffers. Gating the
-counters would change the RTL after the freeze, with that report as its
-reason. The last RTL change before the freeze made the interpolator's first
-stage shallower.
+mended there. The last RTL change before the freeze made the interpolator's
+first stage shallower.
+
+One change has been made since, with the idle power check as its reason:
+with every channel disabled the block drew 16.26% of its load power, against
+15%, and 4.5 mW of that were the event counters on the ungated core clock.
+The counters, ``CHAN_CFG``, ``MALFORMED`` and the TS FIFO storage now have
+clock gates that open only when they change (Top level, section Clock
+gating). This changes the plan's top gating, which gated only the buffer
+writes and the symbol feeds. What is seen at the ports and registers stays as
+the interface gives it.
 
 The outlines were fixed at the freeze from the routed area of that pass.
 

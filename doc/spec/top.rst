@@ -51,9 +51,11 @@ sample port directly, with no register of the top in between.
      - ``PKT_IN``, ``PKT_DROP``, ``PKT_NULL`` and ``UNDERRUN``
 
 "Gated" is the output of ``u_feed_gate``. The FIFO read side, the packet
-writer, the register file and the counters run on ``core_clk`` itself, so TS
-ingress keeps draining and every drop is counted while every channel is
-disabled.
+writer, the register file and the counters run on ``core_clk``, so TS ingress
+keeps draining and every drop is counted while every channel is disabled.
+The counters, ``CHAN_CFG``, ``MALFORMED`` and the FIFO storage have clock
+gates of their own, which open on their own events and never depend on the
+channel enables (section Clock gating).
 
 TS ingress and the FIFO
 -----------------------
@@ -355,15 +357,24 @@ one-hot after decoding, so the 64 counters are sampled by a plain AND-OR.
 Clock gating
 ------------
 
+The top has two kinds of clock gate. The feed gate stops the packet path
+while every channel is disabled. The event and register gates stop flops
+that keep their value in nearly every cycle, whatever the channels do. Every
+gate is ``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on
+``test_mode``. Each hangs directly on its clock's tree, so no sink of the top
+is behind more than one gate.
+
+Feed gate
+^^^^^^^^^
+
 One clock gate, ``u_feed_gate``, drives the buffer ports, both packet
 buffers, the staging data of the packet writer and the four feeds. Its enable
-is any ``CHAN_CFG.enable`` or any quad's ``sts_active``, and its test enable is
-``test_mode``. The gate can only close when every channel is disabled and
-every quad has finished its drain, which is at least eight cycles after the
-quad saw the last enable fall. In those cycles the feeds clear the state of
-their halted channels, so nothing is frozen that a later enable could use.
-Because ``sts_active`` resets high, the gated logic is also clocked during a
-core reset.
+is any ``CHAN_CFG.enable`` or any quad's ``sts_active``. The gate can only
+close when every channel is disabled and every quad has finished its drain,
+which is at least eight cycles after the quad saw the last enable fall. In
+those cycles the feeds clear the state of their halted channels, so nothing
+is frozen that a later enable could use. Because ``sts_active`` resets high,
+the gated logic is also clocked during a core reset.
 
 Three rules keep the ungated logic safe from frozen gated flops:
 
@@ -371,6 +382,154 @@ Three rules keep the ungated logic safe from frozen gated flops:
   word of a channel disabled meanwhile leaves without a write.
 - A write only counts as done when the gate enable is high in that cycle.
 - A null packet event is only counted for an enabled channel.
+
+Event and register gates
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan gated only the buffer writes and the symbol feeds. The idle power
+check of run make-signoff-2 then measured 29.56 mW of standard-cell power
+with every channel disabled against 181.86 mW at the paced 256-QAM load,
+16.26% against the specification's 15%. The 1,024 counter flops alone took
+4.54 mW, clocked in every cycle although each of them changes once in
+hundreds or thousands of cycles, and their share of the core tree came on
+top. The FIFO storage and the configuration registers idled on their clocks
+in the same way. So, after the RTL freeze and with that report as its
+reason, these flops got gates that open only when a flop behind them can
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - clock
+     - flops behind each gate
+     - enable
+   * - ``u_counters.g_channel[c].u_gate``, 16
+     - ``core_clk``
+     - the four counters of channel ``c``, 64
+     - an event of channel ``c`` in this cycle (``PKT_IN``, ``PKT_DROP``,
+       ``PKT_NULL`` or ``UNDERRUN``), or ``reset_done`` low
+   * - ``u_registers.g_config[c].u_gate``, 16
+     - ``core_clk``
+     - ``CHAN_CFG[c]``, 5
+     - a write to ``CHAN_CFG[c]`` applied in this cycle (``write_apply`` and
+       the channel decode), or ``reset_done`` low
+   * - ``u_registers.u_malformed_gate``
+     - ``core_clk``
+     - ``MALFORMED``, 16
+     - ``malformed_increment`` not zero, or ``reset_done`` low
+   * - ``u_ts_ingress.g_entry[n].u_gate``, 16
+     - ``ts_clk``
+     - FIFO entry ``n``, 38
+     - the entry written in this cycle is ``n`` (``entry_write`` and the
+       write pointer decode)
+
+A gate opens in every cycle in which a flop behind it can change, so each
+flop holds the same value at every edge as it did on the ungated clock. When
+one counter of a channel counts, the other three get the edge too and add
+zero. ``test_mode`` holds every gate open, so the configuration registers
+and the FIFO entries keep their write condition on the flops as well, and
+scan capture and a functional run in ``test_mode`` behave as before. The
+counters need no such condition, because they add zero without an event.
+
+``reset_done`` is one flop in each of ``u_counters`` and ``u_registers``,
+cleared by the core reset and set at the first edge after it. It holds the
+core gates open while the reset is asserted and for one cycle after it. The
+asynchronous clear needs no clock in silicon. An RTL simulation that starts
+with the reset already low sees no reset edge, though, and the gated flops
+would keep their random start values until their first event. The FIFO
+storage has no reset and needs no such term.
+
+The gates are cut to fit the cells' fanout limit of 8. A channel's 64
+counter flops are eight times eight, so its gate drives eight leaf buffers of
+eight flops each. A gate per counter would drive 16 flops through two leaf
+buffers, so the 1,024 flops would still need 128 leaf buffers, and the 48
+extra gates would add 1,481 um\ :sup:`2` (30.85 um\ :sup:`2` each) and 48
+more gate clock pins that toggle in every cycle. What they would save is the
+edge for a channel's other three counters, and at full load a channel has
+about one event in 4,000 cycles. One gate for all 64 counters would open on
+the events of every channel. A ``CHAN_CFG`` register has five flops, which
+its gate drives directly. A FIFO entry has 38 flops behind five leaf buffers,
+and its gate takes the entry decode that the write already needs.
+
+Every enable is a register output through a few gates, except the FIFO
+entry's, which starts at the TS inputs. The latch of the gate closes at the
+rising edge at the gate, which comes ahead of its sinks by the tree below it,
+so each enable also has to leave that margin. On the synthesized netlist at
+the slow corner, with ideal clocks and no wires, the latest enables arrive as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - latest enable
+     - arrival
+     - setup slack at the gate
+   * - counters
+     - ``sts_underrun`` of ``u_quad3`` through the OR of four events
+     - 1.46 ns
+     - 7.74 ns
+   * - ``CHAN_CFG``
+     - ``write_address_core`` through the write decode
+     - 1.75 ns
+     - 7.54 ns
+   * - ``MALFORMED``
+     - ``reset_done``
+     - 0.55 ns
+     - 8.65 ns
+   * - FIFO entries
+     - ``ts_sop`` at 7.2 ns through the entry decode
+     - 8.41 ns
+     - 6.89 ns
+
+Some top flops stay on their ungated clock on purpose:
+
+- The packet writer and the FIFO read side, because they must drain the TS
+  FIFO and count drops while every channel is disabled.
+- The reset synchronizers and both transfer resets.
+- The AXI-to-core transfer on both sides, including the register file's read
+  pipeline, whose flops take the transfer reset synchronously. A gate there
+  would need that reset in its enable, and it would touch the reset scheme
+  that keeps a one-domain reset from corrupting a register access.
+- The AXI front end. Nearly all of its 75 flops launch or capture the
+  transfer, and the whole unit took 0.17 mW in the idle run. A gate would also
+  sit in the ``axi_clk`` tree, which is built to the register file's core
+  arrival within 0.3 ns.
+- The rest of TS ingress (parser, write pointer, flush handshake and
+  synchronizers, 40 flops), which is busy whenever TS packets arrive.
+
+The gates have not been through layout yet, so their effect on idle power is
+an estimate. We ran the idle power check on the top's synthesis netlist with
+and without the gates, each time with the routed quads of run
+make-signoff-2. That netlist has no wires and no clock tree, and its
+unbuffered clock nets inflate the clock pin power of every flop, so only the
+difference between the two runs means much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top synthesis netlist
+     - idle (mW)
+     - load (mW)
+     - idle over load
+   * - without the new gates
+     - 30.07
+     - 180.50
+     - 16.66%
+   * - with them
+     - 13.99
+     - 164.31
+     - 8.51%
+
+The counters fell from 11.01 to 0.05 mW idle in these runs, TS ingress from
+3.20 to 0.52 mW and the register file from 2.36 to 0.84 mW. The routed block
+of run make-signoff-2 gave these three units 4.54, 1.91 and 0.98 mW idle.
+Scaled by the same ratios, they would save about 6.7 mW both idle and at
+load. With the top's clock tree and buffers kept at their routed 9.75 and
+22.0 mW, that gives about 22.8 mW against 175.1 mW, or 13.0%. The tree below
+the new gates no longer toggles in idle, so the routed figure should come
+out lower still, but only the next full run can say by how much.
 
 Resets
 ------

@@ -129,6 +129,7 @@ module qam_bank (
     .ts_clk        (ts_clk),
     .ts_rst_n      (ts_rst_sync_n),
     .link_rst_n    (ts_link_rst_n),
+    .test_mode     (test_mode),
     .ts_valid      (ts_valid),
     .ts_ready      (ts_ready),
     .ts_data       (ts_data),
@@ -357,6 +358,7 @@ module qam_bank (
   register_file u_registers (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
+    .test_mode           (test_mode),
     .transfer_rst_n      (core_transfer_rst_n),
     .axi_transfer_rst_n  (axi_transfer_rst_n),
     .write_request       (write_request),
@@ -384,6 +386,7 @@ module qam_bank (
   event_counters u_counters (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
+    .test_mode      (test_mode),
     .channel_enable (channel_enable),
     .packet_event   (packet_event),
     .packet_dropped (packet_dropped),

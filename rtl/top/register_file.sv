@@ -1,12 +1,15 @@
-// Register file on the ungated core clock, with the core side of the AXI
-// transfer. A write is captured and applied in the next cycle. A read is
-// captured, decoded, sampled one edge after a write captured with it is
-// applied, and returned one cycle later. The transfer flops are reset by
-// transfer_rst_n, which is asserted and released on core_clk, and stay idle
-// while the copy of the AXI side's transfer reset is asserted.
+// Register file on the core clock, with the core side of the AXI transfer. A
+// write is captured and applied in the next cycle. A read is captured,
+// decoded, sampled one edge after a write captured with it is applied, and
+// returned one cycle later. The transfer flops are reset by transfer_rst_n,
+// which is asserted and released on core_clk, and stay idle while the copy of
+// the AXI side's transfer reset is asserted. They and the read path run on
+// the ungated clock, while CHAN_CFG and MALFORMED sit behind clock gates that
+// open only when they change.
 module register_file (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
+  input  logic                   test_mode,
   output logic                   transfer_rst_n,
   input  logic                   axi_transfer_rst_n,
   input  logic                   write_request,
@@ -117,14 +120,44 @@ module register_file (
     end
   end
 
+  // The gates are also open while reset is asserted, so that the clear is
+  // taken on a clock edge in simulation as well, where the reset may be low
+  // from time zero without an edge
+  logic reset_done;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // channel configuration
+  // One clock gate per channel, open for a write applied to it. The write
+  // condition stays on the flops too, because test_mode holds every gate open
+  // and must not change the configuration.
   for (genvar channel = 0; channel < 16; channel++) begin : g_config
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    logic config_write;
+    logic gate_enable;
+    logic config_clk;
+
+    assign config_write = write_apply & write_channel == 4'(channel);
+    assign gate_enable = config_write | ~reset_done;
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (gate_enable),
+      .test_enable (test_mode),
+      .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         channel_enable[channel] <= 1'b0;
         channel_qam256[channel] <= 1'b0;
         channel_depth[channel]  <= '0;
-      end else if (write_apply && write_channel == channel) begin
+      end else if (config_write) begin
         channel_enable[channel] <= write_data_core[0];
         channel_qam256[channel] <= write_data_core[1];
         channel_depth[channel]  <= write_data_core[4:2];
@@ -133,9 +166,20 @@ module register_file (
   end
 
   // malformed packets
+  logic        malformed_enable;
+  logic        malformed_clk;
   logic [15:0] malformed;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  assign malformed_enable = |malformed_increment | ~reset_done;
+
+  clock_gate u_malformed_gate (
+    .clk         (core_clk),
+    .enable      (malformed_enable),
+    .test_enable (test_mode),
+    .gated_clk   (malformed_clk)
+  );
+
+  always_ff @(posedge malformed_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       malformed <= '0;
     end else begin

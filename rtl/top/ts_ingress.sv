@@ -8,6 +8,7 @@ module ts_ingress (
   input  logic              ts_clk,
   input  logic              ts_rst_n,
   input  logic              link_rst_n,
+  input  logic              test_mode,
   input  logic              ts_valid,
   output logic              ts_ready,
   input  logic [31:0]       ts_data,
@@ -154,9 +155,26 @@ module ts_ingress (
   logic [4:0] write_pointer_plus_two;
   logic [4:0] write_gray_plus_one;
 
-  always_ff @(posedge ts_clk) begin
-    if (entry_write) begin
-      storage[write_pointer[3:0]] <= {entry_mark, ts_chan, ts_data};
+  // One clock gate per entry, open in the cycle that writes it. The write
+  // condition stays on the flops too, because test_mode holds every gate open
+  // and must not change what is stored.
+  for (genvar index = 0; index < 16; index++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = entry_write & write_pointer[3:0] == 4'(index);
+
+    clock_gate u_gate (
+      .clk         (ts_clk),
+      .enable      (entry_load),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_load) begin
+        storage[index] <= {entry_mark, ts_chan, ts_data};
+      end
     end
   end
 

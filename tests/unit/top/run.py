@@ -22,7 +22,7 @@ RANDOM_START = ["+verilator+rand+reset+2"]
 
 BENCHES = {
     "registers": {
-        "files": SYNC + ["rtl/top/axi_front_end.sv", "rtl/top/register_file.sv", "rtl/top/event_counters.sv",
+        "files": SYNC + KIT + ["rtl/top/axi_front_end.sv", "rtl/top/register_file.sv", "rtl/top/event_counters.sv",
                          "tests/unit/top/tb_registers.sv"],
         "runs": [[], RANDOM_START + ["+verilator+seed+11"]],
     },

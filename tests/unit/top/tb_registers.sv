@@ -129,6 +129,7 @@ module tb_registers;
   register_file u_registers (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
+    .test_mode           (1'b0),
     .transfer_rst_n      (core_transfer_rst_n),
     .axi_transfer_rst_n  (axi_transfer_rst_n),
     .write_request       (write_request),
@@ -156,6 +157,7 @@ module tb_registers;
   event_counters u_counters (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
+    .test_mode      (1'b0),
     .channel_enable (channel_enable),
     .packet_event   (packet_event),
     .packet_dropped (packet_dropped),

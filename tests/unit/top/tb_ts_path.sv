@@ -94,6 +94,7 @@ module tb_ts_path;
     .ts_clk        (ts_clk),
     .ts_rst_n      (ts_rst_sync_n),
     .link_rst_n    (ts_rst_sync_n & core_rst_sync_n),
+    .test_mode     (1'b0),
     .ts_valid      (ts_valid),
     .ts_ready      (ts_ready),
     .ts_data       (ts_data),
