@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model-test coeffs vectors bench mutants coverage early place signoff own-checks clean
+.PHONY: all ci test model-test coeffs vectors bench mutants coverage early place signoff signoff-quad own-checks clean
 
 all: quad-place bank-place
 
@@ -59,15 +59,19 @@ place: quad-place bank-place
 OWN_CHECKS = check-flat-timing check-clock-tree check-idle-power check-em check-ir-split \
   check-outline check-scan-shift check-four-state check-reference
 
+# The quad's sign-off runs beside the block's flow and the reference, and the
+# own checks three at a time, which with the defaults keeps about eleven
+# cores busy.
 signoff:
 	$(MAKE) --no-print-directory quad-final QUAD_CORES=$(FLOW_CORES)
 	$(MAKE) --no-print-directory quad-views
-	$(MAKE) --no-print-directory bank-final BANK_CORES=$(FLOW_CORES)
-	$(MAKE) --no-print-directory reference
-	-$(SIGNOFF) run signoff/qam_quad.toml -j $(JOBS) --record --out $(QUAD_RUN)
+	$(MAKE) --no-print-directory -j 3 signoff-quad bank-final reference BANK_CORES=$(FLOW_CORES)
 	-$(SIGNOFF) run signoff/qam_bank.toml -j $(JOBS) --record --out $(BANK_RUN)
-	-$(MAKE) --no-print-directory -k own-checks
+	-$(MAKE) --no-print-directory -k -j 3 own-checks
 	$(PYTHON) scripts/signoff_summary.py $(QUAD_RUN) $(BANK_RUN) $(CHECKS_OUT)
+
+signoff-quad:
+	-$(SIGNOFF) run signoff/qam_quad.toml -j $(JOBS) --record --out $(QUAD_RUN)
 
 own-checks: $(OWN_CHECKS)
 

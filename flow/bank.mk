@@ -9,7 +9,7 @@ BANK_WORK ?= $(BANK_ROOT)/build/qam_bank
 BANK_RESULTS = $(BANK_WORK)/results/ihp-sg13g2/qam_bank/base
 BANK_SYNTH_NETLIST = $(BANK_RESULTS)/1_2_yosys.v
 BANK_CORES ?= 4
-BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+BANK_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) NUM_CORES=$(BANK_CORES)
 
 # The routed quad's abstract and timing models, from flow/quad.mk's quad-views

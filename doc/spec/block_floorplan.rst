@@ -310,21 +310,39 @@ edge, so the mirrored placement puts the pins at (1,992.96 or 2,833.92,
 2,396.10 or 821.52), 420.48 um across and 787.29 um up or down from the
 centre, and the path from the block pin to a quad pin is about 2,817 um.
 
-The first pass does not build that trunk. The tree comes from the flow's
-tree builder, with clusters of at most eight sinks (the cells' fanout limit)
-and buffers every 200 um. The builder balances the quad pins against the
-top's registers with the insertion delay that the quad views give (2.26 to
-2.40 ns at the slow corner), so the quad pins are clocked early and the
-top's registers wait behind 30 delay buffers. Three steps follow the tree:
+The trunk is not built. The flow's tree builder gives a tree with clusters
+of at most eight sinks (the cells' fanout limit) and buffers every 200 um,
+and it meets the skew and insertion limits with room (the clock tree check
+below), so the trunk would add a hand-built structure and no margin. The
+builder balances the quad pins against the top's registers with the
+insertion delay that the quad views give (2.26 to 2.40 ns at the slow
+corner), so the quad pins are clocked early and the top's registers wait
+behind about 30 delay buffers.
+
+Every clock buffer of the top is a buf_4 (``CTS_BUF_LIST``). Without a list
+the builder made all of its 800 buffers buf_16, and since most of the top's
+sinks are on the ungated clock, that tree toggles in standby as much as under
+load. On one placement the clock group's power at the slow corner, right
+after the tree, was 15.8 mW with buf_16, 9.6 mW with buf_8 and 6.6 mW with
+buf_4, while skew and slack stayed about the same. Four steps follow the
+tree:
 
 * The packet buffers' clock pins are taken off before the tree, because the
   builder puts them on the macro tree with the quads, about 2 ns ahead of
   their port registers. Afterwards each goes on the nearest register leaf
   of the gated clock that has room under the fanout limit.
-* Delay cells are added at the ``axi_clk`` pin, one at a time, until the
-  AXI front end's mean arrival is within half a cell of the register file's
-  ``core_clk`` arrival at the slow corner. The two must stay within 0.3 ns
-  of each other at every corner.
+* A clock net with more than eight loads is split. The builder gives the
+  ``axi_clk`` root 16 branches, which are sorted along the net's longer side
+  and put behind two new buffers of eight each, so every branch gains one
+  buffer and the balance below holds.
+* The ``axi_clk`` tree is balanced to its ``core_clk`` partners. A buf_8 at
+  the pin drives the 2 mm wire along the north margin, and dlygate4sd2 cells
+  stand just ahead of the tree's root, added one at a time while the worst
+  offset between an AXI register and its register file partner falls at
+  either corner. This balance rests on the placement estimate, which has
+  the AXI tree about 0.5 ns later than the routed block does, while the core
+  tree keeps its estimate. The route ECO below therefore sets the delay
+  again on the extracted wires.
 * The constraints are read again, so that the port budgets count from the
   tree's mean arrival, and timing is repaired at both corners.
 
@@ -389,6 +407,49 @@ the long nets up the spine, so we remove every such buffer that drives
 nothing but the next one, restore slew and capacitance, and repair setup
 again before the final legalization. Hold is left for the repair after the
 tree is built.
+
+Configuration buses
+-------------------
+
+The register file drives the quads' ``cfg_`` pins straight from its own
+flops, along up to 1.5 mm of the spine. In make-signoff-2 two of these
+nets came out over the flops' 300 fF limit at the slow corner, 40% above
+their placement estimate, which the repair's 20% margin did not cover. Each
+``cfg_`` net whose quad pin lies more than 300 um from its driver therefore
+gets a buf_8 beside the driver before the placement repair, and that buffer
+drives the long wire.
+
+Route ECO
+---------
+
+Repair before routing works on estimated wires. In make-signoff-2 the routed
+block then missed setup by 0.126 ns through chains of buf_1 fanout buffers
+that the estimates had passed, hold by 0.022 ns at packet buffer data pins,
+and the capacitance limit on two configuration nets. The route step
+therefore ends with a repair on the routed block's own parasitics
+(``flow/qam_bank/eco.tcl``):
+
+#. The routed block is extracted, and the constraints are read with the
+   tree built.
+#. The ``axi_clk`` delay is set on the extracted wires. Each step takes
+   whichever move lowers the worst offset between an AXI register and its
+   ``core_clk`` partner over both corners more: a dlygate4sd2 added next
+   to the tree's root (or one removed, where the AXI tree is late), or one
+   delay cell traded between dlygate4sd2 and dlygate4sd1, which have one
+   size and differ by about 0.08 ns at the slow corner. On the block of the
+   trial run the offsets were centred at 0.61 ns at the slow corner before,
+   with 0.65 ns the worst, and two added cells brought the worst to 0.12 ns.
+#. Slew and capacitance are repaired with 20% to spare, since sign-off
+   extracts the slow corner with 12% more capacitance, then setup with
+   0.1 ns and hold with 0.1 ns to spare. The packet buffers ask 0.35 ns of
+   hold at their data pins, and this hold repair is the last change to
+   those nets.
+#. Only new and resized cells move in legalization.
+#. Every net whose pins changed, or whose cells moved or changed type, loses
+   its wires. The global router routes those nets again from their old
+   guides, and the detailed router routes them, with every other wire left
+   as the first route laid it. Antenna repair follows, as in the first
+   route.
 
 Placed timing
 -------------

@@ -66,33 +66,307 @@ proc clock_report {stage} {
   }
 }
 
-# The AXI front end's tree is a few hundred flops and comes out far earlier
-# than the core tree, which waits for the quads' own insertion delay. Delay
-# cells go in at the axi_clk port, one at a time, until the AXI registers'
-# mean arrival is within half a cell of the register file's at the slow
-# corner.
-proc balance_axi {} {
-  set port [[ord::get_db_block] findBTerm axi_clk]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [lmap value [scan::port_location $port] {expr {$value / double($dbu)}}] x y
-  set added 0
-  while {$added < 40} {
-    estimate_parasitics -placement
-    set lag [expr {[dict get [arrival_means core_clk {u_registers/}] slow] - [dict get [arrival_means axi_clk {}] slow]}]
-    if {$added > 0} {
-      set step [expr {($last - $lag) / 1.0}]
-      if {$lag < $step / 2} {
-        break
+# Core arrival less AXI arrival on every timed path between the AXI front
+# end and the register file, one path per endpoint: {corner {offsets}}
+proc transfer_offsets {} {
+  set offsets [dict create]
+  foreach {launch capture} {axi_clk core_clk core_clk axi_clk} {
+    set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    foreach end $ends {
+      if {[$end check_role] ne "setup"} {
+        continue
       }
-    } elseif {$lag < 0.15e-9} {
+      set path [$end path]
+      set pins [$path pins]
+      set start [lindex $pins [expr {[lsearch -exact $pins [[$path start_path] pin]] + 1}]]
+      if {$start eq "" || ![get_property $start is_register_clock]} {
+        continue
+      }
+      set finish ""
+      foreach pin [get_pins -of_objects [get_cells -of_objects [$end pin]]] {
+        if {[get_property $pin is_register_clock]} {
+          set finish $pin
+        }
+      }
+      if {$finish eq ""} {
+        continue
+      }
+      set launched [::clock_arrival::at_vertex [lindex [$start vertices] 0] rise]
+      set captured [::clock_arrival::at_vertex [lindex [$finish vertices] 0] rise]
+      dict for {corner time} [dict get $launched $launch] {
+        set other [dict get $captured $capture $corner]
+        if {$launch eq "axi_clk"} {
+          dict lappend offsets $corner [expr {$other - $time}]
+        } else {
+          dict lappend offsets $corner [expr {$time - $other}]
+        }
+      }
+    }
+  }
+  if {[dict size $offsets] == 0} {
+    error "clock: no timed path between axi_clk and core_clk"
+  }
+  return $offsets
+}
+
+# Midpoint of the transfer offsets at each corner, and the worst offset
+proc transfer_balance {} {
+  set middle [dict create]
+  set worst 0.0
+  dict for {corner times} [transfer_offsets] {
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    dict set middle $corner [expr {($least + $most) / 2}]
+    set worst [expr {max($worst, abs($least), abs($most))}]
+  }
+  list $middle $worst
+}
+
+proc report_transfer {stage} {
+  lassign [transfer_balance] middle worst
+  dict for {corner time} $middle {
+    puts [format "clock %s axi_clk %s: transfer offsets centred at %.3f ns" $stage $corner [expr {$time * 1e9}]]
+  }
+  puts [format "clock %s axi_clk: worst transfer offset %.3f ns" $stage [expr {$worst * 1e9}]]
+}
+
+# A buffer put into the tree: both its nets are clock nets. insert_buffer
+# appends a number to the name it is given and returns the instance.
+proc mark_clock_nets {instance} {
+  set inst [[ord::get_db_block] findInst [get_full_name $instance]]
+  if {$inst eq "NULL"} {
+    error "clock: no buffer [get_full_name $instance] after insertion"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+}
+
+# The AXI front end's tree is a hundred flops and comes out far earlier
+# than the core tree, which waits for the quads' own insertion delay, so
+# delay cells go in ahead of the AXI tree's root. A buf_8 at the port
+# drives the 2 mm wire along the north margin, and the cells stand next to
+# the root. On placement estimates they balance the tree only roughly: the
+# routed AXI tree comes out about 0.5 ns earlier than estimated, where the
+# core tree keeps its estimate, and the route ECO sets the delay again on
+# the extracted wires (tune_axi_delay).
+proc balance_axi {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm axi_clk]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [scan::port_location $port] {expr {$value / double($dbu)}}] x y
+  mark_clock_nets [insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name axi_clk_port_buffer -net_name axi_clk_from_port]
+
+  set root [$block findInst clkbuf_0_axi_clk]
+  if {$root eq "NULL"} {
+    error "clock: no axi_clk tree root"
+  }
+  lassign [[$root findITerm A] getAvgXY] found rx ry
+  set rx [expr {$rx / double($dbu)}]
+  set ry [expr {$ry / double($dbu)}]
+
+  # Delay cells scale differently from the tree's buffers between corners,
+  # so cells are added while the worst offset over both corners falls, and
+  # the last one goes again if it made that worse.
+  estimate_parasitics -placement
+  lassign [transfer_balance] middle worst
+  set added 0
+  while {$added < 40 && [dict get $middle slow] > 0} {
+    set feed [[$root findITerm A] getNet]
+    set cell [insert_buffer -net [$feed getName] -buffer_cell sg13g2_dlygate4sd2_1 -location [list $rx $ry] \
+      -buffer_name axi_clk_delay_$added -net_name axi_clk_delayed_$added]
+    mark_clock_nets $cell
+    estimate_parasitics -placement
+    lassign [transfer_balance] trial trial_worst
+    if {$trial_worst > $worst} {
+      set inst [$block findInst [get_full_name $cell]]
+      set output [[$inst findITerm X] getNet]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
       break
     }
-    set last $lag
-    insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
-      -location [list $x $y] -buffer_name axi_clk_delay_$added -net_name axi_clk_delayed_$added
+    set middle $trial
+    set worst $trial_worst
     incr added
   }
-  puts [format "clock: %d delay cells at axi_clk, %.3f ns behind core_clk at the register file" $added [expr {$lag * 1e9}]]
+  puts [format "clock: %d delay cells ahead of the axi_clk root, worst transfer offset %.3f ns" \
+    $added [expr {$worst * 1e9}]]
+}
+
+# The placement estimate put the AXI tree 0.5 ns later than the routed block
+# has it, so the delay ahead of its root is set again here, on the
+# extracted wires. Each step takes whichever of two moves lowers the worst
+# offset between an AXI register and its core_clk partner over both corners
+# more: a dlygate4sd2 added next to the root, or one delay cell traded to the
+# next size of the same footprint (dlygate4sd1 and sd2 differ by about
+# 0.08 ns at the slow corner), or, where the AXI tree is late, one cell
+# removed and one traded down. It stops when neither move helps. The new
+# cells stand where the root is, and legalization places them below.
+proc axi_delay_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match axi_clk_delay_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc add_axi_delay {} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_0_axi_clk]
+  lassign [[$root findITerm A] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [insert_buffer -net [[[$root findITerm A] getNet] getName] -buffer_cell sg13g2_dlygate4sd2_1 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name axi_clk_delay_eco -net_name axi_clk_delayed_eco]
+  mark_clock_nets $cell
+  return [$block findInst [get_full_name $cell]]
+}
+
+proc remove_axi_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc trade_axi_delay {up} {
+  set from [expr {$up ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd2_1"}]
+  set to [expr {$up ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1"}]
+  foreach inst [axi_delay_cells] {
+    if {[[$inst getMaster] getName] eq $from} {
+      replace_cell [$inst getName] $to
+      return [list $inst $from]
+    }
+  }
+  return {}
+}
+
+proc tune_axi_delay {} {
+  lassign [transfer_balance] middle worst
+  set steps 0
+  while {$steps < 24} {
+    set late [expr {[dict get $middle slow] < 0}]
+    set best ""
+    set best_worst $worst
+
+    if {!$late} {
+      set added [add_axi_delay]
+      lassign [transfer_balance] trial trial_worst
+      remove_axi_delay $added
+      if {$trial_worst < $best_worst} {
+        set best add
+        set best_worst $trial_worst
+      }
+    } elseif {[llength [axi_delay_cells]] > 0} {
+      set cell [lindex [axi_delay_cells] 0]
+      set master [[$cell getMaster] getName]
+      set location [$cell getLocation]
+      set name [$cell getName]
+      remove_axi_delay $cell
+      lassign [transfer_balance] trial trial_worst
+      set restored [add_axi_delay]
+      replace_cell [$restored getName] $master
+      if {$trial_worst < $best_worst} {
+        set best remove
+        set best_worst $trial_worst
+      }
+    }
+    set traded [trade_axi_delay [expr {!$late}]]
+    if {$traded ne {}} {
+      lassign [transfer_balance] trial trial_worst
+      replace_cell [[lindex $traded 0] getName] [lindex $traded 1]
+      if {$trial_worst < $best_worst} {
+        set best trade
+        set best_worst $trial_worst
+      }
+    }
+
+    if {$best eq ""} {
+      break
+    }
+    switch $best {
+      add {add_axi_delay}
+      remove {remove_axi_delay [lindex [axi_delay_cells] 0]}
+      trade {trade_axi_delay [expr {!$late}]}
+    }
+    lassign [transfer_balance] middle worst
+    puts [format "eco: axi_clk delay %s, worst transfer offset %.3f ns" $best [expr {$worst * 1e9}]]
+    incr steps
+  }
+  puts "eco: [llength [axi_delay_cells]] axi_clk delay cells after $steps steps"
+}
+
+# The tree builder gives the AXI tree's root 16 branches, twice the
+# fanout limit. Every clock net over the limit is split: its loads are
+# sorted along the net's longer side and cut into runs of at most eight,
+# each behind a new buffer of the driver's own type. Every load then has
+# one more buffer, so the split keeps the balance below that net.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      error "clock: [$net getName] has [llength $loads] loads behind $master"
+    }
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set points [lsort -integer -index $index $points]
+    set groups [expr {([llength $points] + $limit - 1) / $limit}]
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set pins [lmap point $members {
+        sta::find_pin "[[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]"
+      }]
+      set cx [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / double([llength $members]) / $dbu}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 2}]] / double([llength $members]) / $dbu}]
+      set name "[$net getName]_split_$group"
+      mark_clock_nets [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $master -location [list $cx $cy] \
+        -buffer_name $name -net_name $name]
+    }
+    puts "clock: [$net getName] split from [llength $loads] loads into $groups groups"
+    incr split
+  }
+  return $split
 }
 
 # The packet buffers' clock pins go on the register tree leaf nearest to

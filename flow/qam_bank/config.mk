@@ -70,6 +70,12 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/repair.tcl
 # The tree builder balances the quads' pins with the insertion delay their
 # views give, so the top's registers wait for the quads' own trees.
 export CTS_CLUSTER_SIZE = 8
+# Without a list the tree builder made every one of the top's 800 clock
+# buffers a buf_16. The top's sinks are mostly on the ungated clock, so
+# that tree toggles in standby too. With buf_4 the clock group's power at
+# the slow corner after the tree fell from 15.8 to 6.6 mW on the same
+# placement, and skew and slack stayed as they were.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -83,6 +89,9 @@ export HOLD_SLACK_MARGIN = 0.04
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/antennas.tcl
+# Repair on the extracted parasitics of the first route, and a second
+# route of the nets it touches only
+export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW)/eco.tcl
 
 # Fill and GDS
 # No decap cells in the fill, as in the quad. The quad's GDS is merged in.

@@ -19,8 +19,10 @@ read_sdc $::env(BANK_SDC)
 estimate_parasitics -placement
 clock_report cts
 
+split_clock_fanout 8
 balance_axi
 clock_report balanced
+report_transfer balanced
 
 repair_timing_helper
 
@@ -29,6 +31,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 clock_report repaired
+report_transfer repaired
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,5 +1,46 @@
 # Setup repair after legalization, at the slow and the fast corner
 
+# Configuration buses to the quads
+# The register file drives the quads' cfg_ pins from its own flops, along
+# up to 1.5 mm of the spine. In make-signoff-2 two such nets came out over
+# the flops' 300 fF limit once routed, 40% above their placement estimate,
+# which the repair's 20% margin could not cover. Every cfg_ net whose quad
+# pin lies over 300 um from its driver gets a buf_8 beside the driver,
+# which then drives the long wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set driven 0
+foreach quad [$block getInsts] {
+  if {[[$quad getMaster] getName] ne "qam_quad"} {
+    continue
+  }
+  foreach iterm [$quad getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match cfg_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_buf_8 [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found px py
+    if {abs($dx - $px) + abs($dy - $py) < 300 * $dbu} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+      -buffer_name cfg_driver -net_name cfg_long
+    incr driven
+  }
+}
+puts "repair: $driven configuration nets given a buf_8 at their driver"
+
 estimate_parasitics -placement
 puts "repair: before"
 report_worst_slack -max
