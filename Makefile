@@ -21,6 +21,7 @@ FLOW_CORES ?= 6
 
 include flow/quad.mk
 include flow/bank.mk
+include flow/views.mk
 include $(sort $(wildcard checks/*.mk))
 
 # Reference model and generated tables

@@ -1,0 +1,565 @@
+=================
+Integration notes
+=================
+
+``qam_bank`` is a hard block of 4,826.88 x 3,217.62 um in IHP SG13G2. It
+holds the top level of the modulator bank and four copies of the hardened
+channel-quad ``qam_quad``, and the chip places it as one macro. The chip
+sees its pins on three edges, two supply nets on TopMetal2, three clocks and
+the views listed at the end. This page gives what the chip team needs to
+place, supply, clock and time the block. The behaviour at the ports is in
+the interface description (Interface of the modulator bank).
+
+The block is not signed off. Every figure below names the run that produced
+it. make-signoff-2 is the last run of ``make signoff`` that went through both
+levels and the project's own checks (records in ``runs/``). The views and
+the model comparison come from ``make views`` on that run's routed
+databases. A sign-off run of the quad after its latest route ECO
+(qam_quad-final-3) is in progress, and the block has not yet been built on
+that quad. Its figures will come from the next ``make signoff``.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - size
+     - 4,826.88 x 3,217.62 um (15.53 mm\ :sup:`2`), origin at the lower
+       left corner, aspect 1.5001
+   * - signal routing inside
+     - Metal1 to TopMetal1 at the top level, Metal2 to Metal5 inside the
+       quads
+   * - supply grid inside
+     - Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 straps over the
+       memories
+   * - block pins
+     - signals on Metal2 to Metal5 and ``core_clk`` on TopMetal1, supplies
+       on TopMetal2
+
+The four quads stand in the corners of the block and the top's logic and the
+two packet buffers in a spine of 840.96 um down the middle (Block floorplan,
+section Outline). None of this is visible in the abstract, which
+obstructs every layer over the whole block.
+
+Pins
+----
+
+Every pin stands at the mouth of the route it takes inside the block,
+because the quads block Metal1 to Metal5 everywhere except in the margins
+and the mid channel. The AXI4-Lite pins sit at the north end of the west
+edge and the TS ingress pins at the middle of the west edge. Sample ports 0
+and 1 sit at the north end of the east edge and ports 2 and 3 at its south
+end, port 0 northmost in each pair. On the west and east edges the pins are
+0.42 um apart and alternate between Metal3 and Metal5, so each layer carries
+a pin on every second track. The south edge carries ``core_clk`` on
+TopMetal1 at the foot of the spine, with the test controls, the core reset
+and the scan ports 1.92 um apart on Metal2 and Metal4 on either side of it.
+The quads' scan chains lie on the side of their own column, and the scan
+ports of each chain come in groups of four, so ``scan_in`` and ``scan_out``
+interleave.
+
+Signal pins are 0.72 um deep and 0.20 um wide, and ``core_clk`` is a
+1.64 um square. The table below is generated from the routed block of
+make-signoff-2 by ``flow/views/pin_table.tcl`` (``make views-pins``),
+because the block has 337 signal pins. Positions are the pin centres along the edge, ``y`` on the
+west and east edges and ``x`` on the south edge, and the bits are listed in
+the order in which they stand.
+
+.. include:: integration_pins.rst
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are the block's only supplies. Both are pins on
+TopMetal2: 63 straps of each net, 6.0 um wide, in pairs 50.4 um apart, with
+each ``VSS`` strap 9.0 um below its ``VDD`` strap (supply table above). The
+straps run across the whole width of the block and end on the west and east
+edges. TopMetal2 is the kit's top metal, so the chip joins every strap at
+one or both of these edges, or from bumps placed on the straps. Inside the
+block, TopMetal2 feeds the top's TopMetal1 straps and the quads' TopMetal1
+supply pins.
+
+The static IR budget is 3% of 1.2 V per rail from the block's TopMetal2
+pins to any cell. The quad takes 2.0% of it and the top level 1.0%, because
+the two drops add for a cell inside a quad. The drop in the chip's own grid
+up to the block's pins is outside this budget, and the specification gives
+it no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - quad (limit 2.0%)
+     - top (limit 1.0%)
+     - sum (limit 3%)
+   * - ``VDD``
+     - 0.078%
+     - 0.074%
+     - 0.151%
+   * - ``VSS``
+     - 0.076%
+     - 0.076%
+     - 0.152%
+
+These are make-signoff-2's figures (the project's IR split check on the
+sign-off IR runs of both levels), at the typical corner and the workload
+power. The sign-off IR run feeds each net over the whole length of its
+TopMetal2 pins, so it counts no drop along the straps themselves. Fed from
+the west and east edges alone, a strap of 11.7 ohm (0.0145 ohm per square
+over 4,826.88 um at 6 um) that carries one 63rd of the block's 202.5 mW
+(make-signoff-2, typical corner, 2.68 mA at 1.2 V) drops ``I x R / 8`` =
+3.9 mV, 0.33%, in its middle. That is an estimate with the current spread
+evenly along the strap, and it stays within the top level's 1.0%.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - relation
+   * - ``core_clk``
+     - south, TopMetal1, x = 2,413.70 um
+     - 9.708 ns (103 MHz)
+     - main clock of the top and of every quad
+   * - ``axi_clk``
+     - west, Metal3, y = 3,213.42 um
+     - 19.416 ns (51.5 MHz)
+     - ``core_clk`` divided by two outside the block, rising edges aligned
+       at the two pins
+   * - ``ts_clk``
+     - west, Metal3, y = 1,617.42 um
+     - 16.0 ns (62.5 MHz)
+     - asynchronous to both
+
+In the ``shift`` mode the tester runs all three clocks at 40 ns. The chip
+must deliver ``axi_clk`` with its rising edges on those of ``core_clk`` at
+the two pins, because the transfers between the AXI front end and the
+register file are timed as ordinary paths. The block builds its ``axi_clk``
+tree to the ``core_clk`` arrival at the AXI front end, and any skew between
+the two pins adds to the offset in the last row below.
+
+Insertion delays from the pin, from make-signoff-2 at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``, all 16,706 sinks of the flat block, least to most
+     - 3.30 to 3.84
+     - 2.13 to 2.50
+     - 1.49 to 1.76
+   * - ``core_clk``, mean over the flat block
+     - 3.59
+     - 2.33
+     - 1.60
+   * - ``core_clk``, skew over the flat block (limit 0.8)
+     - 0.53
+     - 0.36
+     - 0.27
+   * - ``axi_clk``, mean over the top's registers
+     - 3.16
+     - 1.98
+     - 1.32
+   * - ``ts_clk``, mean over the top's registers
+     - 1.31
+     - 0.84
+     - 0.58
+   * - ``axi_clk`` against ``core_clk`` at the transfer registers, worst
+       pair (limit 0.3)
+     - 0.52
+     - 0.42
+     - 0.38
+
+The ``core_clk`` rows come from the project's clock tree check on the flat
+block (both levels' netlists and sign-off parasitics). The ``axi_clk`` and
+``ts_clk`` rows are the sign-off figures of the top, which count its own
+registers only. The limit of 5.1 ns on insertion holds at every corner.
+The AXI offset misses its limit and is an open item. The Liberty models
+already contain these delays in their arcs, so the chip adds none of its
+own for the block.
+
+Resets
+------
+
+``core_rst_n`` is on the south edge (Metal2, x = 2,393.28 um), and
+``axi_rst_n`` and ``ts_rst_n`` are on the west edge with their clocks'
+groups. Every reset is active low and is asserted asynchronously. Each is
+released inside the block through a synchronizer in its own domain, so the
+chip needs no synchronizer of its own.
+
+Each reset must be held low for at least 32 cycles of ``core_clk``
+(311 ns), which is at least 16 cycles of ``axi_clk`` and 19 of ``ts_clk``.
+The clock of the domain being reset must run for that whole length, and the
+other clocks may run or stop. That length covers the synchronized copies of
+each reset in the other domains and the flush of the TS FIFO on both
+sides. The interface description gives the effect of each reset alone
+(Interface, section Clocks and resets) and states no order among the three,
+so they can be released in any order. While a domain is in reset, the ports
+behind it accept nothing: ``ts_ready`` is low while ``ts_rst_n`` or
+``core_rst_n`` is asserted, the AXI ready outputs are low while
+``axi_rst_n`` or ``core_rst_n`` is asserted, and every ``smpN_valid`` is
+low from the first ``core_clk`` edge after ``core_rst_n`` falls. In the
+``shift`` mode the tester holds ``core_rst_n`` high.
+
+Sample ports and the combiner
+-----------------------------
+
+The chip's channel combiner pulls samples from the four sample ports, each
+on its own schedule. A request (``smpN_req`` with the local channel on
+``smpN_chan``) driven after rising edge ``k`` of ``core_clk`` is captured at
+edge ``k+1``, its answer is driven after edge ``k+4``, and the combiner
+samples it at edge ``k+5``. The request-to-sample latency is therefore
+exactly five cycles, and the combiner's schedule can be fixed around it.
+The quad registers the request and the answer right at its own pins, and
+the top adds no register on the way, so each leg between the combiner and
+the quad has one cycle.
+
+A port takes a request in every cycle, for any of its four channels, in any
+order. A 256-QAM channel of J.83 Annex B needs 5.360537 Msymbol/s at four
+samples per symbol, 21.44 Msample/s, so a port with four such channels must
+be pulled for 0.833 valid pairs per cycle. The testbench's workload run
+requests in every cycle on every port and gets 1,000 valid pairs per 1,000
+cycles on each (make-signoff-2). An answer with ``smpN_valid`` low carries
+zero samples and consumes nothing. It comes back for a disabled or
+rebuilding channel, and for a live channel whose symbol FIFO is empty, which
+``UNDERRUN`` counts. Each valid answer is the channel's next sample, and the
+four polyphase samples of one symbol come in order.
+
+Port budgets
+------------
+
+The constraints give each interface a budget outside the block, counted
+from the mean arrival of its clock at the block's registers. An input budget
+of 4.9 ns, for example, means that the chip's path from its launching
+register to the block pin may take up to 4.9 ns after the edge at which the
+block's registers are clocked on average, which is the pin's edge plus the
+mean insertion delay above. The rest of the period, less the uncertainty,
+belongs to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``, in and out (ns)
+     - ``shift``, in and out (ns)
+   * - ``ts_*`` (TS ingress)
+     - ``ts_clk``
+     - 7.2
+     - 10.0
+   * - ``axi_*`` (AXI4-Lite)
+     - ``axi_clk``
+     - 7.8
+     - 10.0
+   * - ``smpN_*`` (sample ports)
+     - ``core_clk``
+     - 4.9
+     - 10.0
+   * - ``core_rst_n``, ``test_mode``, ``scan_en``, scan ports of the core
+       chains
+     - ``core_clk``
+     - 2.427 (a quarter period)
+     - 10.0
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``axi_clk``
+     - 4.854
+     - 10.0
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``ts_clk``
+     - 4.0
+     - 10.0
+
+Every minimum delay is 0. Every input is driven by an sg13g2_buf_4 and every
+output is loaded with 20 fF. The setup uncertainty is 0.3 ns on
+``core_clk``, 0.6 ns on ``axi_clk`` and 0.5 ns on ``ts_clk``, and the hold
+uncertainty 50 ps on each. The 4.9 ns of a sample port leave the combiner
+one cycle for each leg across the die. ``test_mode`` and ``scan_en`` are
+held low in ``func`` and high in ``shift``.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+and TopMetal2 over the block, from its south edge to 4.06 um below its north
+edge. In that strip the GDS holds only the die boundary (``prBoundary``).
+The chip therefore routes nothing over the block and reaches every pin from
+outside the outline, on the pin's own layer. The abstract sets no halo.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into
+``build/views/qam_bank/`` and ``build/views/qam_quad/`` from the routed
+databases. The quad's set holds the abstract and models that the block
+itself was built with, and the chip places only the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corners or modes
+     - written by
+   * - layout
+     - ``qam_bank.gds``
+     - none
+     - the flow's final GDS, with the routed quad's GDS merged in
+   * - abstract
+     - ``qam_bank.lef``
+     - none
+     - ``write_abstract_lef`` with occupied layers obstructed
+   * - timing models
+     - ``qam_bank_slow.lib``, ``qam_bank_typ.lib``, ``qam_bank_fast.lib``
+       (libraries ``qam_bank_slow`` and so on)
+     - slow, typical, fast
+     - ``write_timing_model``, one corner to a session
+   * - netlist
+     - ``qam_bank.v``, and ``qam_bank.pg.v`` with ``VDD`` and ``VSS``
+     - none
+     - ``write_verilog``, without fill and other cells that have no signal
+       pin
+   * - parasitics
+     - ``qam_bank_slow.spef``, ``qam_bank_typ.spef``, ``qam_bank_fast.spef``
+     - slow, typical, fast
+     - OpenRCX on the routed database
+   * - constraints
+     - ``qam_bank_func.sdc``, ``qam_bank_shift.sdc``
+     - ``func``, ``shift``
+     - the committed constraints as read on the routed block, written out
+       whole by ``write_sdc``
+
+The corners are the kit's: slow at 1.08 V and 125 C, typical at 1.20 V and
+25 C, fast at 1.32 V and -40 C. The memories have no -40 C view, so their
+-55 C view stands in at the fast corner. The written constraints keep the
+register that the committed constraints pick as the clock's mean arrival
+for each port budget (``-reference_pin``), so they are read with the
+block's netlist.
+
+The parasitics need no sign-off run. The flow's rules file is nominal, so
+the typical SPEF is the flow's own extraction, and the slow and fast files
+scale its resistance and capacitance. The factors are the spread of the
+kit's own maximum and minimum OpenRCX rules against its nominal ones. On
+the routed quad that sign-off run qam_quad-final-3 reads, those three rule
+sets give 714.61, 641.68 and 566.45 pF of net capacitance in all and
+4.879, 4.755 and 4.631 Mohm of summed resistance, so the slow corner takes
+1.114 on capacitance and 1.026 on resistance, and the fast corner 0.883 and
+0.974. Note that the kit's nominal set gives 2.6 times the capacitance of
+the flow's rules, which is why only its spread is used. Sign-off extracts
+its own parasitics and does not read these files.
+
+The timing models are written from the routed database with the tree built,
+without input drivers, since the chip supplies its own, and one corner to a
+session, because with several corners loaded every model would get the slow
+clock-to-output. They are written with the test controls free, so one model
+serves both modes. They carry no OCV derate, and a chip-level analysis
+applies its own: at the typical corner the quad's model and the routed quad
+agree within 0.026 ns with no derate on either side, where a derate of 5%
+would show about 0.1 ns. Each model lists ``VDD`` and ``VSS`` as plain inputs
+without timing, which a netlist without supply pins leaves open. The block's
+models are written on each corner's parasitics, while the quad's models,
+which the block itself was built with, use the nominal parasitics at every
+corner.
+
+Every view is read back by the tool that uses it, and ``make views`` fails
+on any error or warning there: LEF and Liberty by OpenROAD, which also
+checks that every model has exactly the abstract's pins; both netlists by
+Yosys against the cells' Liberty and, for the supply netlist, their LEF
+supply pins; the GDS by KLayout, which checks the top cell, its extent
+against the abstract and that every placed cell has shapes; each SPEF by
+OpenSTA on the netlist, where only pins that drive no load may be left
+without parasitics; each SDC by OpenSTA on the netlist, where
+``check_setup`` must be clean. ``make views-bad`` cuts a copy of the quad's
+fast Liberty, its netlist, its GDS and its typical SPEF in half, and the
+read-back fails on each at the step that reads it.
+
+Timing models against the routed block
+--------------------------------------
+
+``make views`` times every port of each level twice at each corner, once on
+the routed netlist with its parasitics and once on its timing model, with
+the ``func`` clocks, every outside delay at zero, no uncertainty and the test
+controls free. Each figure is taken between a port and its own clock. The
+report is ``build/views/qam_bank_timing_model.txt`` and
+``build/views/qam_quad_timing_model.txt``. A positive difference means that
+the model asks more, or answers later, than the routed level.
+
+The figures below come from ``make views`` on the routed databases of
+make-signoff-2. Each cell gives the largest difference over all ports, in
+ns, and the port that shows it.
+
+.. list-table:: ``qam_bank``, block model against the routed block with the quads as their models
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - setup at inputs
+     - +0.729 (``core_rst_n``)
+     - +0.610 (``core_rst_n``)
+     - +0.503 (``core_rst_n``)
+   * - setup at inputs, other than ``core_rst_n`` and ``test_mode``
+     - +0.069 (``ts_data[20]``)
+     - +0.027 (``ts_data[20]``)
+     - +0.008 (``ts_data[20]``)
+   * - hold at inputs
+     - -0.070 (``ts_data[13]``)
+     - -0.028 (``ts_data[4]``)
+     - -0.008 (``scan_in[12]``)
+   * - clock to output, latest
+     - +0.077 (``axi_rdata[18]``)
+     - +0.052 (``axi_rdata[18]``)
+     - +0.036 (``axi_rdata[18]``)
+   * - clock to output, earliest
+     - +0.067 (``axi_rdata[18]``)
+     - +0.045 (``axi_rdata[6]``)
+     - +0.032 (``axi_rdata[18]``)
+
+.. list-table:: ``qam_quad``, quad model against the routed quad
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - setup at inputs
+     - -0.175 (``scan_en``)
+     - +0.015 (``cfg_depth[0]``)
+     - +0.086 (``rst_n``)
+   * - hold at inputs
+     - -0.089 (``scan_in[0]``)
+     - -0.017 (``sym_data[3]``)
+     - -0.042 (``scan_en``)
+   * - clock to output, latest
+     - -0.190 (``sts_live[2]``)
+     - -0.026 (``smp_i[14]``)
+     - +0.047 (``sts_live[2]``)
+   * - clock to output, earliest
+     - -0.169 (``sts_live[2]``)
+     - -0.026 (``smp_i[14]``)
+     - +0.039 (``scan_out[3]``)
+
+A few of the block's arcs at the slow corner, routed and modelled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - routed (ns)
+     - model (ns)
+   * - ``smp0_req``
+     - setup
+     - -1.111
+     - -1.072
+   * - ``smp0_valid``
+     - clock to output, latest
+     - 5.270
+     - 5.303
+   * - ``axi_wdata[0]``
+     - setup
+     - -0.743
+     - -0.745
+   * - ``axi_rdata[0]``
+     - clock to output, latest
+     - 5.678
+     - 5.751
+   * - ``ts_data[0]``
+     - setup
+     - 1.520
+     - 1.584
+   * - ``ts_ready``
+     - clock to output, latest
+     - 2.918
+     - 2.926
+
+The block's model follows the routed block within 0.08 ns on every output
+and every hold check. On setup it is never more than 0.004 ns optimistic,
+and its setup at
+``core_rst_n`` and ``test_mode`` is 0.5 to 0.73 ns longer than the routed
+block's, which costs margin but hides no miss. Its earliest clock to output
+is up to 0.067 ns late at the slow corner and 0.032 ns late at the fast
+corner, and a hold check at the chip's receiving register is that much
+optimistic. The quad's model is close at the typical corner, where its
+parasitics are those of the routed quad, and optimistic at the slow corner
+by up to 0.19 ns on clock to output and 0.175 ns on setup, because it was
+written on the nominal parasitics. At the fast corner it asks up to
+0.042 ns too little hold and answers up to 0.039 ns late. The rerouted quad
+that qam_quad-final-3 signs off, with the views that quad-views wrote from
+it, gives the same figures within 0.005 ns. The block's
+figures do not contain this error, since both sides of the block's
+comparison see the quads through the same models.
+
+We tried to time the block flat for this comparison, with each quad's
+netlist linked below it and the quad's SPEF read with ``read_spef -path``.
+OpenSTA annotated none of the quads' nets that way, so the block is timed
+with the quads as their models, and a chip-level analysis that reads the
+block's SPEF below its own hierarchy has no tested recipe yet.
+
+Figures that rest on an abstract or a typical model
+---------------------------------------------------
+
+The following figures are estimates, not measurements of the routed
+design:
+
+* The block's timing models, and the block's own sign-off timing, see each
+  quad through its timing model. An arc through a quad, such as a sample
+  port's, carries the quad model's error of the table above besides the
+  block model's own.
+* The quad's models use the nominal parasitics at every corner, which makes
+  them optimistic at the slow corner by up to the figures above.
+* The power figures (the workload power of 202.5 mW and the idle-power
+  ratio), and the IR drop and the strap estimate built on them, are at the
+  typical corner only. The memories enter them through their typical
+  Liberty view, and the idle-power check runs its activity on a behavioural
+  memory model.
+* At the top level the IR run sees the quads as abstracts, and inside each
+  quad it feeds the grid from ideal pins.
+
+Open items
+----------
+
+These misses stand in ``signoff/pending``, each with its figure from
+make-signoff-2. They are the next work on the block and are listed here
+because several of them touch the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - miss
+   * - quad hold
+     - Hold misses by 0.030 ns at the fast corner on two bank data pins
+       after the route ECO's second route. The flow now repairs hold once
+       more after that route, and qam_quad-final-3 will show the result.
+   * - block setup and hold
+     - Setup misses by 0.126 ns on two paths from the TS FIFO words to the
+       packet writer, and hold by 0.022 ns on eight packet buffer data pins
+       at the fast corner.
+   * - block electrical
+     - Two register file nets are over 300 fF at the slow corner (worst
+       350.5 fF), and the ``axi_clk`` root drives 16 sinks against a fanout
+       limit of 8.
+   * - levels
+     - The block's level check needs the quad's own sign-off to pass.
+   * - block mutants
+     - 23 of 30 mutants are caught (76.7% against a bar of 85%).
+   * - flat timing
+     - The flat block shows the top's own setup and hold misses above and
+       no others.
+   * - idle power
+     - Idle standard-cell power is 16.26% of the 256-QAM load power against
+       a limit of 15%.
+   * - clock tree
+     - One AXI transfer pair is 0.517 ns apart at the slow corner against
+       0.3 ns. Flat skew and insertion pass.
