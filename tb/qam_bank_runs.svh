@@ -168,13 +168,189 @@
     measure_window();
     wait_samples(CHECKSUM_SAMPLES, 6000);
     finish_traffic();
+    if (mode == REQUEST_EVERY) begin
+      workload_counters();
+    end
     check_all_channels();
     if (mode == REQUEST_EVERY) begin
       print_rate("pairs_per_kcycle");
       print_checksums(CHECKSUM_SAMPLES);
+      counter_traffic();
     end else begin
       print_rate("");
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Event counters after the workload and after a core reset
+  // ------------------------------------------------------------------
+
+  // The pacing keeps a packet buffered from each channel's first symbol on,
+  // so the workload sends no null packet. The underruns at the starts are
+  // taken as read, because the bench cannot place the end of a rebuild to
+  // the cycle. After that every port asks one channel in every cycle, which
+  // runs its FIFO dry, and each invalid answer must count exactly once.
+  task automatic workload_counters();
+    logic [31:0] data;
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(addr_underrun(c), data);
+      underrun_expected[c] = int'(data[15:0]);
+    end
+    expect_counters("after the workload");
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        count_underruns[4 * n + k] = 1'b1;
+        request_mode[n] = REQUEST_EVERY;
+        request_mask[n] = 4'(1 << k);
+      end
+      wait_cycles(300);
+      set_requests(REQUEST_OFF, 4'h0);
+      wait_cycles(10);
+      for (int n = 0; n < 4; n++) begin
+        count_underruns[4 * n + k] = 1'b0;
+      end
+    end
+    expect_counters("after every port asked one channel in every cycle");
+  endtask
+
+  // First sample of a fresh stream that needs byte 0 of its packet p, before
+  // the first frame trailer: 1,504 bits a packet in 7-bit symbols, six check
+  // symbols after every 122, and 28 or 38 bits to a group of five QAM
+  // symbols of four samples each
+  function automatic int packet_start_sample(bit qam256, int p);
+    int data_symbol;
+    int coded_symbol;
+    data_symbol = (1504 * p) / 7;
+    coded_symbol = data_symbol + 6 * (data_symbol / 122);
+    return 20 * ((7 * coded_symbol) / (qam256 ? 38 : 28));
+  endfunction
+
+  // The feed takes bytes ahead of the samples by what the quad holds between
+  // its symbol input and its sample output, well under this many samples
+  localparam int FEED_LEAD_SAMPLES = 400;
+  localparam int NULL_STREAM_SAMPLES = 1200;
+
+  // Null packets started by a stream of nulls that has given count samples
+  task automatic predict_null_starts(int channel, bit qam256, int count);
+    int started;
+    started = 0;
+    for (int p = 0; p < 100; p++) begin
+      if (packet_start_sample(qam256, p) <= count) begin
+        started++;
+      end else if (packet_start_sample(qam256, p) <= count + FEED_LEAD_SAMPLES) begin
+        fail($sformatf("bench: channel %0d stopped at sample %0d, %0d before a null packet starts", channel,
+                       count, packet_start_sample(qam256, p) - count));
+      end
+    end
+    null_expected[channel] = started;
+    note($sformatf("channel %0d: %0d null samples, %0d null packets started", channel, count, started));
+  endtask
+
+  // After a quiet core reset, in every quad: local channel 0 gets two
+  // packets before its rebuild ends, channel 1 none, so it sends nulls,
+  // channel 2 stays disabled and is offered one packet, and channel 3 is
+  // offered five packets for its four slots. Requests start only once every
+  // channel is surely live, so each invalid answer is an underrun.
+  task automatic counter_traffic();
+    int     tag;
+    longint live_from;
+    int     channel;
+    int     last;
+    int     count;
+    bit     asking;
+
+    wait_ts_idle();
+    wait_cycles(60);
+    quiet_moment();
+    core_reset_pulse(reset_min);
+    settle_after_core_reset(0);
+
+    // ts_clk runs at 2.4 ns here, far above the specification's rate, so
+    // that the TS FIFO fills and ts_ready throttles most of the burst. Each
+    // channel is enabled once the packets queued before it are going out, so
+    // its first packet is buffered before its rebuild ends.
+    ts_offered = 0;
+    ts_stalled = 0;
+    ts_half = 1.2;
+    for (int n = 0; n < 4; n++) begin
+      enable_fresh(4 * n, n % 2 == 0, 0);
+      tag = send_packet(4 * n);
+      void'(send_packet(4 * n));
+      while (ts_current_tag < tag) @(posedge core_clk);
+      enable_fresh(4 * n + 3, 1'b1, 2);
+      tag = send_packet(4 * n + 3);
+      for (int k = 1; k < 4; k++) begin
+        void'(send_packet(4 * n + 3));
+      end
+      void'(send_dropped(4 * n + 3));
+      while (ts_current_tag < tag) @(posedge core_clk);
+      enable_fresh(4 * n + 1, 1'b0, 0);
+    end
+    live_from = cycle + REBUILD_CYCLES + REBUILD_SLACK + 100;
+    wait_ts_idle();
+    ts_half = 3.3;
+    for (int n = 0; n < 4; n++) begin
+      void'(send_dropped(4 * n + 2));
+    end
+    // Bad sync byte
+    void'(queue_job(6, next_number[6], JOB_BAD_SYNC, 0, -1, -1));
+    next_number[6]++;
+    malformed_expected++;
+    wait_ts_idle();
+    ts_half = 8.0;
+    note($sformatf("fast TS burst: %0d beats offered, %0d held off", ts_offered, ts_stalled));
+
+    // Underruns
+    wait_until_cycle(live_from);
+    for (int c = 0; c < CHANNELS; c++) begin
+      count_underruns[c] = cfg_shadow[c][0];
+    end
+    for (int n = 0; n < 4; n++) begin
+      request_mode[n] = REQUEST_EVERY;
+      request_mask[n] = 4'b0001;
+    end
+    wait_cycles(400);
+    for (int n = 0; n < 4; n++) begin
+      request_mask[n] = 4'b1000;
+    end
+    wait_cycles(300);
+
+    // Null streams, each stopped at a known sample count
+    for (int n = 0; n < 4; n++) begin
+      request_mask[n] = 4'b0010;
+    end
+    do begin
+      wait_cycles(4);
+      asking = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        channel = 4 * n + 1;
+        last = segments[channel].size() - 1;
+        if (samples[channel].size() - segments[channel][last].first_sample >= NULL_STREAM_SAMPLES) begin
+          request_mode[n] = REQUEST_OFF;
+        end else if (request_mode[n] != REQUEST_OFF) begin
+          asking = 1'b1;
+        end
+      end
+    end while (asking && cycle < live_from + 4000);
+    set_requests(REQUEST_OFF, 4'h0);
+    wait_cycles(10);
+    for (int c = 0; c < CHANNELS; c++) begin
+      count_underruns[c] = 1'b0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      channel = 4 * n + 1;
+      last = segments[channel].size() - 1;
+      count = samples[channel].size() - segments[channel][last].first_sample;
+      if (count < NULL_STREAM_SAMPLES) begin
+        fail($sformatf("null channel %0d gave %0d samples", channel, count));
+      end
+      predict_null_starts(channel, 1'b0, count);
+    end
+    expect_counters("after the counter traffic");
+    for (int c = 0; c < CHANNELS; c++) begin
+      close_segment(c);
+    end
+    check_all_channels();
   endtask
 
   // ------------------------------------------------------------------
@@ -488,24 +664,21 @@
 
   // Core-domain counters after a core reset. Packets that arrive whole after
   // it are dropped, because every channel is disabled, and a packet that the
-  // reset cut is dropped without being counted.
+  // reset cut is dropped without being counted. Every other counter stays at
+  // zero, since no channel is enabled.
   task automatic settle_after_core_reset(int whole);
-    logic [31:0] data;
-    int          drops;
+    int drops;
     wait_ts_idle();
     wait_cycles(60);
     drops = 0;
     for (int c = 0; c < CHANNELS; c++) begin
-      reg_read(addr_pkt_drop(c), data);
-      expected_drops[c] = int'(data[15:0]);
-      drops += int'(data[15:0]);
-      reg_expect(addr_pkt_in(c), 32'd0, "PKT_IN after a core reset");
+      drops += expected_drops[c];
       reg_expect(addr_cfg(c), 32'd0, "CHAN_CFG after a core reset");
     end
-    reg_expect(ADDR_MALFORMED, 32'd0, "MALFORMED after a core reset");
     if (drops != whole) begin
-      fail($sformatf("after a core reset %0d whole packets for disabled channels gave %0d drops", whole, drops));
+      fail($sformatf("bench: %0d whole packets after a core reset, %0d drops predicted", whole, drops));
     end
+    expect_counters("after a core reset");
   endtask
 
   task automatic check_all_cfg(string when);
@@ -556,6 +729,7 @@
     quiet_moment();
     queued = ts_jobs.size() + ((ts_busy && ts_current_beats == 0) ? 1 : 0);
     core_reset_pulse(reset_min);
+    predict_queued_drops();
     fork
       begin
         axi_read(ADDR_ID, data, response, completed);
@@ -565,7 +739,6 @@
       end
       begin
         void'(send_dropped(0));
-        expected_drops[0] = 0;
       end
     join
     settle_after_core_reset(queued + 1);
@@ -897,6 +1070,87 @@
     wait_cycles(1000);
     finish_traffic();
     check_all_channels();
+    stopped_ts_clock();
+  endtask
+
+  // TS edges from the release of a TS reset to ts_ready, seen half a cycle
+  // after each edge
+  task automatic ts_reset_to_ready(output int edges);
+    @(negedge ts_clk);
+    #(1.3);
+    ts_rst_n = 1'b0;
+    #(reset_min);
+    ts_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge ts_clk);
+      edges++;
+      @(negedge ts_clk);
+    end while (!ts_ready && edges < 200);
+  endtask
+
+  task automatic wait_tag_limited(int tag, int limit, output bit done);
+    int waited;
+    waited = 0;
+    while (!ts_job_beats.exists(tag) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    done = ts_job_beats.exists(tag);
+  endtask
+
+  // A TS reset starts a flush handshake of the TS FIFO, and a core reset is
+  // asserted in each of the TS cycles around its end. ts_clk stops with the
+  // core reset and runs again from its release, as the interface allows, so
+  // the TS side wakes up holding the state of the old flush. The packet sent
+  // in the first TS cycle must then be taken whole and counted as a drop.
+  // The trials run in functional mode and in test_mode, where every reset
+  // reaches its domain straight from the pin.
+  task automatic stopped_ts_clock();
+    int      edges;
+    int      tag;
+    int      channel;
+    bit      done;
+    string   mode_name;
+    realtime longer [2];
+
+    longer = '{0.0, 4.1};
+    channel = 0;
+    for (int v = 0; v < 3; v++) begin
+      test_mode = (v != 0);
+      mode_name = test_mode ? "test mode" : "functional mode";
+      wait_cycles(20);
+      ts_reset_to_ready(edges);
+      note($sformatf("%s: ts_ready %0d TS cycles after a TS reset", mode_name, edges));
+      wait_cycles(20);
+      for (int offset = edges - 3; offset <= edges; offset++) begin
+        @(negedge ts_clk);
+        #(1.3);
+        ts_rst_n = 1'b0;
+        #(reset_min);
+        ts_rst_n = 1'b1;
+        repeat (offset) @(posedge ts_clk);
+        #(1.3);
+        core_rst_n = 1'b0;
+        ts_hold = 1'b1;
+        core_reset_bookkeeping();
+        #(reset_min + longer[v / 2]);
+        core_rst_n = 1'b1;
+        ts_hold = 1'b0;
+        tag = send_dropped(channel);
+        wait_tag_limited(tag, 400, done);
+        if (!done) begin
+          fail($sformatf("%s: ts_ready low for 400 cycles after a core reset %0d TS cycles after a TS reset",
+                         mode_name, offset));
+          ts_reset_pulse();
+          wait_tag(tag);
+        end
+        wait_cycles(60);
+        expect_counters($sformatf("%s, core reset %0d TS cycles after a TS reset, ts_clk stopped", mode_name,
+                                  offset));
+        channel = (channel + 1) % CHANNELS;
+      end
+    end
   endtask
 
   // Pins driven at random while every domain runs out of reset from an
@@ -1058,6 +1312,42 @@
     end
     start_pacer(3);
     wait_cycles(REBUILD_CYCLES + 500);
+    finish_traffic();
+    check_all_channels();
+    test_mode_traffic();
+  endtask
+
+  // test_mode holds every clock gate open and takes every reset straight
+  // from its pin, and the streams must not change: one channel per quad
+  // asked in every cycle, all four disabled for 600 cycles, when their gates
+  // would otherwise close, and enabled again
+  task automatic test_mode_traffic();
+    int channel [4];
+    test_mode = 1'b1;
+    wait_ts_idle();
+    wait_cycles(30);
+    quiet_moment();
+    core_reset_pulse(reset_min);
+    settle_after_core_reset(0);
+    for (int n = 0; n < 4; n++) begin
+      channel[n] = 4 * n + (n + 2) % 4;
+      enable_fresh(channel[n], n % 2 == 1, 3 - n);
+      void'(send_packet(channel[n]));
+      request_mode[n] = REQUEST_EVERY;
+      request_mask[n] = 4'(1 << (channel[n] % 4));
+    end
+    start_pacer(3);
+    wait_cycles(REBUILD_CYCLES + 600);
+    for (int n = 0; n < 4; n++) begin
+      disable_channel(channel[n]);
+    end
+    wait_cycles(600);
+    for (int n = 0; n < 4; n++) begin
+      pace_hold[channel[n]] = 1'b0;
+      enable_channel(channel[n], n % 2 == 0, n + 1);
+      void'(send_packet(channel[n]));
+    end
+    wait_cycles(REBUILD_CYCLES + 600);
     finish_traffic();
     check_all_channels();
   endtask

@@ -260,13 +260,22 @@ module qam_bank_tb;
     end
   end
 
-  // TS clock, asynchronous
+  // TS clock, asynchronous. ts_hold stops it low from its next tick on.
+  realtime ts_half;
+  bit      ts_hold;
+
   initial begin : ts_clock
     ts_clk = 1'b0;
+    ts_half = 8.0;
+    ts_hold = 1'b0;
     #(3.217);
     forever begin
-      #(8.0);
-      ts_clk = ~ts_clk;
+      #(ts_half);
+      if (ts_hold) begin
+        ts_clk = 1'b0;
+      end else begin
+        ts_clk = ~ts_clk;
+      end
     end
   end
 
@@ -294,6 +303,14 @@ module qam_bank_tb;
   int          window_valid [4];
   int          window_cycles;
 
+  // Counter predictions since the last core reset. An invalid answer counts
+  // as an underrun only while count_underruns is set, which the runs do only
+  // where the channel is surely live.
+  bit          count_underruns [CHANNELS];
+  int          underrun_expected [CHANNELS];
+  int          null_expected [CHANNELS];
+  int          malformed_expected;
+
   always @(negedge core_clk) begin : combiner
     int        slot;
     int        back;
@@ -319,6 +336,9 @@ module qam_bank_tb;
           end
           if (past_req[n][back]) begin
             invalid_answers[channel]++;
+            if (count_underruns[channel]) begin
+              underrun_expected[channel]++;
+            end
           end
         end else if (!past_req[n][back]) begin
           fail($sformatf("port %0d valid answer without a request", n));
@@ -609,6 +629,7 @@ module qam_bank_tb;
   int          ts_next_tag;
   bit          ts_busy;
   int          ts_current_tag;
+  int          ts_current_channel;
   int          ts_current_beats;
   int          ts_bubble_percent;
   int          ts_job_beats [int];
@@ -718,6 +739,7 @@ module qam_bank_tb;
         job = ts_jobs.pop_front();
         ts_busy = 1'b1;
         ts_current_tag = job.tag;
+        ts_current_channel = job.channel;
         ts_send(job);
         ts_busy = 1'b0;
       end
@@ -764,6 +786,7 @@ module qam_bank_tb;
   } segment_t;
 
   segment_t    segments [CHANNELS][$];
+  int          segments_checked [CHANNELS];
   int          accepted [CHANNELS][$];
   int          next_number [CHANNELS];
   int          sent_epoch [CHANNELS];
@@ -889,6 +912,22 @@ module qam_bank_tb;
       cfg_shadow[c] = 32'd0;
       pace_on[c] = 1'b0;
       pace_hold[c] = 1'b0;
+      count_underruns[c] = 1'b0;
+      underrun_expected[c] = 0;
+      null_expected[c] = 0;
+    end
+    malformed_expected = 0;
+  endfunction
+
+  // Packets still waiting on TS at a core reset arrive whole afterwards, for
+  // disabled channels, so each is dropped and counted. One that the reset
+  // cut after its first beat is not counted at all.
+  function automatic void predict_queued_drops();
+    foreach (ts_jobs[k]) begin
+      expected_drops[ts_jobs[k].channel]++;
+    end
+    if (ts_busy && ts_current_beats == 0) begin
+      expected_drops[ts_current_channel]++;
     end
   endfunction
 
@@ -1010,6 +1049,39 @@ module qam_bank_tb;
     end
   endtask
 
+  // Every event counter against the bench's own count since the last core
+  // reset, read with no request or packet in flight
+  task automatic expect_counters(string when);
+    logic [31:0] data;
+    int          errors_before;
+    errors_before = failures;
+    for (int c = 0; c < CHANNELS; c++) begin
+      reg_read(addr_pkt_in(c), data);
+      if (data !== 32'(sent_epoch[c] % 65536)) begin
+        fail($sformatf("%s: channel %0d PKT_IN %0d, expected %0d", when, c, data, sent_epoch[c]));
+      end
+      reg_read(addr_pkt_drop(c), data);
+      if (data !== 32'(expected_drops[c] % 65536)) begin
+        fail($sformatf("%s: channel %0d PKT_DROP %0d, expected %0d", when, c, data, expected_drops[c]));
+      end
+      reg_read(addr_pkt_null(c), data);
+      if (data !== 32'(null_expected[c] % 65536)) begin
+        fail($sformatf("%s: channel %0d PKT_NULL %0d, expected %0d", when, c, data, null_expected[c]));
+      end
+      reg_read(addr_underrun(c), data);
+      if (data !== 32'(underrun_expected[c] % 65536)) begin
+        fail($sformatf("%s: channel %0d UNDERRUN %0d, expected %0d", when, c, data, underrun_expected[c]));
+      end
+    end
+    reg_read(ADDR_MALFORMED, data);
+    if (data !== 32'(malformed_expected % 65536)) begin
+      fail($sformatf("%s: MALFORMED %0d, expected %0d", when, data, malformed_expected));
+    end
+    if (failures == errors_before) begin
+      note($sformatf("%s: all 65 event counters as expected", when));
+    end
+  endtask
+
   task automatic finish_traffic();
     for (int c = 0; c < CHANNELS; c++) begin
       close_segment(c);
@@ -1035,7 +1107,7 @@ module qam_bank_tb;
     logic [31:0] expected [$];
     segment_t    segment;
     mismatches = 0;
-    for (int s = 0; s < segments[channel].size(); s++) begin
+    for (int s = segments_checked[channel]; s < segments[channel].size(); s++) begin
       segment = segments[channel][s];
       segment_end = (s + 1 < segments[channel].size()) ? segments[channel][s + 1].first_sample
                                                        : samples[channel].size();
@@ -1087,6 +1159,7 @@ module qam_bank_tb;
                      channel, s, count, nulls, accepted[channel].size() - segment.first_packet,
                      segment.first_packet, mismatches));
     end
+    segments_checked[channel] = segments[channel].size();
   endtask
 
   task automatic check_all_channels();
@@ -1179,7 +1252,13 @@ module qam_bank_tb;
       smp_req[n] = 1'b0;
       smp_chan[n] = 2'd0;
     end
+    malformed_expected = 0;
+    ts_current_channel = 0;
     for (int c = 0; c < CHANNELS; c++) begin
+      segments_checked[c] = 0;
+      count_underruns[c] = 1'b0;
+      underrun_expected[c] = 0;
+      null_expected[c] = 0;
       valid_answers[c] = 0;
       invalid_answers[c] = 0;
       invalid_from[c] = 0;
