@@ -252,3 +252,43 @@ are faults found in its first version.
      - The counter gates open on the events themselves, which the ungated
        packet writer still raises.
      - bench run ``idle``
+
+TS flush handshake after the RTL freeze
+---------------------------------------
+
+The block testbench found a fault in the flush handshake of the TS FIFO when
+``ts_clk`` stops during a core reset, as the interface allows. The fix
+changes the frozen RTL of the ingress and the FIFO read side (specification,
+Top level, section TS ingress and the FIFO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A TS reset is followed by a core reset 1.3 ns after the sixth
+       ``ts_clk`` edge after its release, and ``ts_clk`` stays low until the
+       core reset ends. The ingress wakes up with the old request in its
+       synchronizer and takes it for the new one, so ``ts_ready`` rises for
+       one cycle before the new request flushes the beat taken then. The
+       packet sent in the first TS cycle is lost (``PKT_DROP`` 0 instead
+       of 1). At a core period of 11.111 ns the core side also takes the old
+       acknowledge and reads stale FIFO entries, and the packet is counted
+       twice. In ``test_mode`` the same happens four and five TS cycles after
+       the TS reset.
+     - serious
+     - The core reset also clears the ingress' request synchronizer. The core
+       side raises its request only once it sees ``flush_ack`` low, and not
+       before its acknowledge synchronizer has refilled after its own reset.
+     - bench run ``resets`` case ``ts`` (4 errors before the fix, none
+       after); the same run by hand at core periods of 10.5, 11.111 and
+       12.5 ns (4, 4 and 5 errors before, none after). The core-side rule is
+       not covered by the testbench, whose ``ts_clk`` restarts as the core
+       reset ends. A copy of the run changed by hand to restart it 40 to
+       300 ns later kept ``ts_ready`` low for 400 cycles without the rule
+       (18 errors) and passed with it.

@@ -75,5 +75,5 @@ reason = "FIFO words, read on the core side only once the synchronized write poi
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset.stage[1]"]
-to = ["u_ts_ingress.link_up", "u_ts_ingress.request_observed", "u_ts_ingress.ts_ready"]
-reason = "the synchronized core reset also clears the TS link asynchronously, so ts_ready drops at once; it is released while the flush request is low, so every D input of these flops is low around the release"
+to = ["u_ts_ingress.link_up", "u_ts_ingress.request_observed", "u_ts_ingress.ts_ready", "u_ts_ingress.u_request_sync.stage"]
+reason = "the synchronized core reset also clears the TS link and its flush request synchronizer asynchronously, so ts_ready drops at once and no request of the old session survives a stopped ts_clk; it is released while the core side holds the flush request low for at least two cycles, so every D input of these flops is low around the release"

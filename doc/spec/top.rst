@@ -118,10 +118,11 @@ port.
 A reset of either side empties the FIFO on both sides by a flush handshake,
 which also works when the other side's clock stops during the reset:
 
-1. The core side raises ``flush_request`` in the first cycle after a core
-   reset, or when the ingress reports its own reset by a low ``settled``
-   flag. It holds its read pointer at zero until step 4, and the packet
-   writer drops its open packet.
+1. After a core reset, or when the ingress reports its own reset by a low
+   ``settled`` flag, the core side holds its read pointer at zero until step
+   4, and the packet writer drops its open packet. The core side raises
+   ``flush_request`` as soon as it sees ``flush_ack`` low, which after a core
+   reset is no earlier than the third cycle.
 2. The ingress sees the request, clears its write pointer, drops its open
    packet, sets ``settled`` and answers with ``flush_ack``.
 3. The core side sees ``flush_ack`` with ``settled`` high and drops the
@@ -138,6 +139,22 @@ cleared, so an old request is never taken for a new one. After a
 flush the ingress discards beats silently up to the next ``ts_sop``, so a
 packet cut by a reset of either domain is counted neither as accepted nor as
 malformed.
+
+``ts_clk`` may stop during a core reset (interface, section Clocks and
+resets), and the ingress then wakes up with whatever its request synchronizer and
+``flush_ack`` held when the clock stopped. Two rules keep that old handshake
+apart from the new one. The core reset clears the request synchronizer
+(``u_request_sync``) at once, together with ``link_up``,
+``request_observed`` and ``ts_ready``, so the ingress only sees requests
+raised after the reset. The core side waits for ``flush_ack`` low before it
+raises its request, so an old acknowledge is never taken as the answer. Its
+acknowledge synchronizer shows its reset value for two cycles after a core
+reset, and the wait only starts once ``ack_age`` says those cycles are over.
+For example, if the core reset comes while the ingress acknowledges and
+``ts_clk`` stays low until the reset ends, the ingress restarts with
+``flush_ack`` high and the request synchronizer clear. It drops
+``flush_ack`` at its first edge, the core side raises the request once that
+low has come through its synchronizer, and the handshake runs from step 2.
 
 Packet writer
 -------------
@@ -553,10 +570,12 @@ Resets
 
 The transfer resets follow their domain's synchronized reset through two
 ``sync_bit`` stages (``u_axi.u_transfer_reset``,
-``u_registers.u_transfer_reset``). ``ts_ready`` and the ingress' ``link_up``
-flag are cleared at once by ``ts_rst_n`` or ``core_rst_n``, and the AXI ready
-outputs by ``axi_rst_n`` or ``core_rst_n``. Their release is synchronous to
-the core clock, and their D input is low for several cycles around it.
+``u_registers.u_transfer_reset``). ``ts_ready``, the ingress' ``link_up`` and
+``request_observed`` flags and its request synchronizer are cleared at once
+by ``ts_rst_n`` or ``core_rst_n``, and the AXI ready outputs by
+``axi_rst_n`` or ``core_rst_n``. Their release is synchronous to the core
+clock, and their D input is low for several cycles around it, because the
+core side raises no flush request in the first two cycles after its reset.
 
 Each reset must be held for 32 core cycles (311 ns), as the interface says.
 That covers every synchronizer and handshake with a wide margin. With
@@ -578,13 +597,11 @@ That covers every synchronizer and handshake with a wide margin. With
      - 6 ``T_c``
      - 2 ``T_c``
    * - ``core_rst_n``
-     - The core reset clears ``flush_request``. The ingress must see it low
-       before the synchronized core reset ends, 2 ``T_c`` after the pin, so
-       that a request of the old session is not taken for the new one. Two
-       ``sync_bit`` stages and the acknowledge register take at most 3
-       ``T_t`` (48 ns).
-     - 3 ``T_t``
-     - 3 ``T_c``
+     - The core reset clears ``flush_request`` and the ingress' request
+       synchronizer directly, and the core side waits for ``flush_ack`` low
+       after the reset, so the flush needs no ``ts_clk`` edge during it.
+     - 0
+     - any pulse
    * - ``axi_rst_n``
      - The AXI transfer reset (two AXI edges) and then the core copy (one
        core edge) must be asserted for an edge each. The synchronizer holds
@@ -597,7 +614,7 @@ That covers every synchronizer and handshake with a wide margin. With
      - 3 ``T_c`` on the core side
      - one TS cycle
 
-The longest need is 3 ``T_c``, so 32 cycles leave ten times that. The clock
+The longest need is 2 ``T_c``, so 32 cycles leave sixteen times that. The clock
 of the domain being reset must run for the whole length, because the
 transfer resets work on the clock. The other domains' clocks may stop: the
 flush handshake waits for them, and an AXI side that did not see a core reset
@@ -648,8 +665,8 @@ between ``axi_clk`` and ``core_clk`` is timed as an ordinary path.
      - max delay ``T_c``, no hold
      - FIFO word read two or more core cycles after it was written
    * - ``u_core_reset`` output
-     - clear of ``u_ts_ingress.ts_ready``, ``link_up`` and
-       ``request_observed``
+     - clear of ``u_ts_ingress.ts_ready``, ``link_up``,
+       ``request_observed`` and ``u_request_sync``
      - max delay ``T_c``, no removal
      - release asynchronous to ``ts_clk`` while D is low
 

@@ -1,8 +1,8 @@
 // Core side of the TS FIFO. It pops entries into a one-entry output register
 // for the packet writer, on the ungated clock. After a core reset, or when the
-// ingress reports its own reset by a low settled flag, it holds flush_request
-// until the ingress has cleared its write pointer, then waits for the
-// acknowledge to fall before it reads again.
+// ingress reports its own reset by a low settled flag, it waits until the
+// acknowledge is low, holds flush_request until the ingress has cleared its
+// write pointer, then waits for the acknowledge to fall before it reads again.
 module ts_fifo_reader (
   input  logic              core_clk,
   input  logic              core_rst_n,
@@ -47,8 +47,23 @@ module ts_fifo_reader (
   );
 
   // Every flop of the handshake resets to zero, so no crossing needs a set
-  // flop. After a reset the request rises in the first cycle.
-  logic waiting;
+  // flop. A new request is raised only once flush_ack is seen low, because
+  // ts_clk may have stopped during a core reset with the acknowledge of the
+  // old session still high. The acknowledge synchronizer shows its reset value
+  // for two cycles after a core reset, so that check waits for ack_current.
+  logic       waiting;
+  logic [1:0] ack_age;
+  logic       ack_current;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ack_age <= '0;
+    end else begin
+      ack_age <= {ack_age[0], 1'b1};
+    end
+  end
+
+  assign ack_current = ack_age[1];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -66,7 +81,7 @@ module ts_fifo_reader (
         running <= 1'b1;
       end
     end else if (!running || !settled_seen) begin
-      flush_request <= 1'b1;
+      flush_request <= ack_current & ~ack_seen;
       running       <= 1'b0;
     end
   end

@@ -36,9 +36,12 @@ module ts_ingress (
   logic       link_up_next;
 
   // synchronizers
+  // The request synchronizer is cleared by the core reset too. ts_clk may be
+  // stopped during a core reset, and a request of the old session left in
+  // the stages would otherwise be taken for the new one when it restarts.
   sync_bit u_request_sync (
     .clk      (ts_clk),
-    .rst_n    (ts_rst_n),
+    .rst_n    (link_rst_n),
     .async_in (flush_request),
     .sync_out (request_seen)
   );
@@ -65,8 +68,9 @@ module ts_ingress (
 
   // link_rst_n also carries the core reset, so ts_ready drops at once, and
   // the link only comes up after a flush request seen since. The release is
-  // asynchronous to ts_clk, but the core reset has cleared the request by
-  // then, so every D input here is low around it.
+  // asynchronous to ts_clk, but the core side holds its request low for at
+  // least three core cycles after it, so every D input here and in
+  // u_request_sync is low around it.
   assign link_up_next = ~request_seen & (link_up | (flush_ack & request_observed));
 
   always_ff @(posedge ts_clk or negedge link_rst_n) begin
