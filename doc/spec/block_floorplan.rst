@@ -319,13 +319,14 @@ insertion delay that the quad views give (2.26 to 2.40 ns at the slow
 corner), so the quad pins are clocked early and the top's registers wait
 behind about 30 delay buffers.
 
-Every clock buffer of the top is a buf_4 (``CTS_BUF_LIST``). Without a list
+Every clock buffer of the top is a buf_8 (``CTS_BUF_LIST``). Without a list
 the builder made all of its 800 buffers buf_16, and since most of the top's
 sinks are on the ungated clock, that tree toggles in standby as much as under
 load. On one placement the clock group's power at the slow corner, right
 after the tree, was 15.8 mW with buf_16, 9.6 mW with buf_8 and 6.6 mW with
-buf_4, while skew and slack stayed about the same. Four steps follow the
-tree:
+buf_4 (run bank-eco-1). The buf_4 tree left the gated event counters up to
+1.0 ns after the earliest top register, over the skew limit. Five steps
+follow the tree:
 
 * The packet buffers' clock pins are taken off before the tree, because the
   builder puts them on the macro tree with the quads, about 2 ns ahead of
@@ -335,6 +336,14 @@ tree:
   ``axi_clk`` root 16 branches, which are sorted along the net's longer side
   and put behind two new buffers of eight each, so every branch gains one
   buffer and the balance below holds.
+* Clock buffers whose output slew is estimated over 0.15 ns at the slow
+  corner go one size up, twice over, which keeps the register clock pins
+  under sign-off's 150 ps at the typical corner.
+* The tree builder balances gated branches against free ones only coarsely,
+  and some event counter gates came out 0.2 to 0.4 ns after the mean of the
+  top's registers. The clock input of every gate that is more than 0.15 ns
+  late moves up the tree, one buffer level for each 0.2 ns, where the parent
+  net has room under the fanout limit.
 * The ``axi_clk`` tree is balanced to its ``core_clk`` partners. A buf_8 at
   the pin drives the 2 mm wire along the north margin, and dlygate4sd2 cells
   stand just ahead of the tree's root, added one at a time while the worst
@@ -429,18 +438,21 @@ and the capacitance limit on two configuration nets. The route step
 therefore ends with a repair on the routed block's own parasitics
 (``flow/qam_bank/eco.tcl``):
 
-#. The routed block is extracted, and the constraints are read with the
-   tree built.
+#. Each corner is extracted as sign-off extracts it, the slow one with 12%
+   more capacitance than the kit's nominal rules and the fast one with 12%
+   less, and read from a SPEF of its own. On nominal capacitance alone the
+   ECO had passed a setup path that sign-off read at -0.21 ns (run
+   bank-eco-1). The constraints are read with the tree built.
 #. The ``axi_clk`` delay is set on the extracted wires. Each step takes
    whichever move lowers the worst offset between an AXI register and its
    ``core_clk`` partner over both corners more: a dlygate4sd2 added next
    to the tree's root (or one removed, where the AXI tree is late), or one
    delay cell traded between dlygate4sd2 and dlygate4sd1, which have one
-   size and differ by about 0.08 ns at the slow corner. On the block of the
-   trial run the offsets were centred at 0.61 ns at the slow corner before,
-   with 0.65 ns the worst, and two added cells brought the worst to 0.12 ns.
-#. Slew and capacitance are repaired with 20% to spare, since sign-off
-   extracts the slow corner with 12% more capacitance, then setup with
+   size and differ by about 0.08 ns at the slow corner. On the routed block
+   of run bank-eco-1 the offsets were centred at 0.61 ns at the slow corner
+   before, with 0.65 ns the worst, and two added cells brought the worst to
+   0.12 ns.
+#. Slew and capacitance are repaired with 20% to spare, then setup with
    0.1 ns and hold with 0.1 ns to spare. The packet buffers ask 0.35 ns of
    hold at their data pins, and this hold repair is the last change to
    those nets.

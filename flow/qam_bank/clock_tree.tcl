@@ -311,6 +311,159 @@ proc tune_axi_delay {} {
   puts "eco: [llength [axi_delay_cells]] axi_clk delay cells after $steps steps"
 }
 
+# With buf_4 throughout, a few tree nets with long wires or many loads
+# came out at up to 179 ps of slew at the register clock pins at the
+# typical corner, over sign-off's 150 ps. A clock buffer whose output slew
+# is estimated over 0.15 ns at the slow corner goes one size up (buf_8, then
+# buf_16), twice over, since a stronger driver also sharpens the slew that
+# the next level sees. On the trial block this touched about 24 of the 826
+# tree buffers.
+proc size_clock_buffers {limit} {
+  set next {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set sized 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $next $master]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[get_property [get_pins [$inst getName]/X] slew_max] > $limit} {
+        replace_cell [$inst getName] [dict get $next $master]
+        incr sized
+      }
+    }
+  }
+  puts "clock: $sized tree buffers sized up for slew"
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Register clock pins below a clock gate, through buffers and inverters
+proc branch_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set output [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [string map {\\ {}} "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The tree builder balances gated branches against free ones only coarsely.
+# With the event counters and CHAN_CFG behind gates of their own, the
+# branches of some gates came out up to 0.6 ns later than the top's mean
+# arrival at the slow corner, which took the flat block's skew over 0.8 ns.
+# Each gate whose sinks arrive more than 0.15 ns after the mean of the top's
+# core_clk sinks has its clock input moved up the tree, one buffer level for
+# each 0.2 ns it is late, as far as the parent nets have room under the
+# fanout limit, or two levels at once where the parent is full.
+proc lift_gated_branches {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrival [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict set arrival [get_full_name $pin] [dict get $corners slow]
+  }
+  set top {}
+  dict for {name time} $arrival {
+    if {![string match u_quad* $name]} {
+      lappend top $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+  set lifted 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set times {}
+    foreach sink [branch_sinks $gate] {
+      if {[dict exists $arrival $sink]} {
+        lappend times [dict get $arrival $sink]
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    set levels [expr {int(round($late / 0.2e-9))}]
+    if {$late < 0.15e-9 || $levels < 1} {
+      continue
+    }
+    set moved 0
+    set clock [$gate findITerm CLK]
+    while {$moved < $levels} {
+      set net [$clock getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+      set step 1
+      if {[net_loads $parent] >= 8 && $moved + 1 < $levels} {
+        set above [net_driver $parent]
+        if {$above ne "" && [string match sg13g2_buf_* [[$above getMaster] getName]]} {
+          set parent [[$above findITerm A] getNet]
+          set step 2
+        }
+      }
+      if {[net_loads $parent] >= 8} {
+        break
+      }
+      $clock disconnect
+      $clock connect $parent
+      incr moved $step
+    }
+    if {$moved > 0} {
+      puts [format "clock: %s %.3f ns late, moved up %d of %d levels" [$gate getName] [expr {$late * 1e9}] $moved $levels]
+      incr lifted
+    }
+  }
+  puts "clock: $lifted gated branches moved up the tree"
+}
+
 # The tree builder gives the AXI tree's root 16 branches, twice the
 # fanout limit. Every clock net over the limit is split: its loads are
 # sorted along the net's longer side and cut into runs of at most eight,

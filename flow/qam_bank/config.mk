@@ -55,6 +55,12 @@ export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
 export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 
 # Placement
+# The placement repair buffers high fanout with the smallest cell that the
+# Liberty limits allow. In make-signoff-2 the setup misses ran through
+# chains of buf_1 fanout buffers, each driving about 160 fF at 1 ns of slew,
+# whose delay moved by 0.5 ns between the flow's parasitics and sign-off's.
+# The block's repairs use buf_2 and up.
+export DONT_USE_CELLS += sg13g2_buf_1
 # Timing-driven placement stops in the resizer on this block (RSZ-2008,
 # wire step options empty), so the placer works on wire length and the
 # repair after legalization takes care of timing.
@@ -72,10 +78,12 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/repair.tcl
 export CTS_CLUSTER_SIZE = 8
 # Without a list the tree builder made every one of the top's 800 clock
 # buffers a buf_16. The top's sinks are mostly on the ungated clock, so
-# that tree toggles in standby too. With buf_4 the clock group's power at
-# the slow corner after the tree fell from 15.8 to 6.6 mW on the same
-# placement, and skew and slack stayed as they were.
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4
+# that tree toggles in standby too. On one placement the clock group's
+# power at the slow corner after the tree was 15.8 mW with buf_16, 9.6 mW
+# with buf_8 and 6.6 mW with buf_4. With buf_4 the gated counters' branches
+# came out up to 1.0 ns after the earliest top register, over the 0.8 ns
+# skew limit, so the tree uses buf_8.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -20,6 +20,8 @@ estimate_parasitics -placement
 clock_report cts
 
 split_clock_fanout 8
+size_clock_buffers 0.15
+lift_gated_branches
 balance_axi
 clock_report balanced
 report_transfer balanced

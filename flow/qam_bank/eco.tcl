@@ -11,16 +11,21 @@
 source [file join $::env(BANK_FLOW) .. common scan.tcl]
 source [file join $::env(BANK_FLOW) clock_tree.tcl]
 set block [ord::get_db_block]
-set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-}
-
+# Sign-off reads the kit's nominal extraction with 12% more capacitance at
+# the slow corner and 12% less at the fast one. The repair here sees the
+# same, one SPEF for each corner. On nominal capacitance alone, the first
+# trial left a setup path through heavily loaded fanout buffers at +0.30 ns
+# that sign-off then read at -0.21 ns.
 define_process_corner -ext_model_index 0 X
-extract_routed $eco_spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
@@ -125,4 +130,6 @@ while {$rounds < 3 && [repair_antennas]} {
 
 # No extraction after the last route, because extract_parasitics drops the
 # router's minimum-area patches from the database.
-file delete $eco_spef
+foreach corner {slow fast} {
+  file delete $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
+}
