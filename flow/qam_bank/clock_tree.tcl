@@ -452,8 +452,11 @@ proc lift_gated_branches {} {
       if {[net_loads $parent] >= 8} {
         break
       }
-      $clock disconnect
-      $clock connect $parent
+      # Through the timer's own commands, so that the parasitics estimate
+      # follows the change (an odb reconnect leaves it inconsistent, EST-0104)
+      set pin "[get_full_name [sta::find_instance [$gate getName]]]/CLK"
+      disconnect_pin [$net getName] $pin
+      connect_pin [$parent getName] $pin
       incr moved $step
     }
     if {$moved > 0} {
