@@ -173,8 +173,15 @@ Runs
      - checks
    * - ``workload``
      - sixteen 256-QAM channels at depth 0, a request at every port in every
-       cycle
-     - every sample, ``FIGURE pairs_per_kcycle``, the checksum lines
+       cycle; after the figures, 300 cycles in which each port asks one
+       channel every cycle, then a quiet core reset and a round in which each
+       quad has a live channel, a channel of null packets only, a disabled
+       channel and a full channel, with one malformed packet and a burst at a
+       ``ts_clk`` of 2.4 ns that fills the TS FIFO
+     - every sample, ``FIGURE pairs_per_kcycle``, the checksum lines, every
+       event counter and ``MALFORMED`` exactly as the bench predicts them
+       after the workload and after the round (``UNDERRUN`` equal to the
+       invalid answers seen, ``PKT_NULL`` from the sample positions)
    * - ``load``
      - as ``workload`` with five requests in six cycles (0.83 pairs per cycle
        per quad, the full 256-QAM load); the run for full-load power
@@ -224,6 +231,11 @@ Runs
        a rebuild, no ``UNDERRUN`` for requests in a rebuild, ``UNDERRUN``
        equal to the invalid answers of a live channel asked every cycle, a
        disable emptying the buffer
+   * - ``frame``
+     - channel 0 alone, 64-QAM at depth 4, one test packet and then nulls,
+       asked every cycle until it has given 40,000 samples
+     - every sample, past the end of the first FEC frame (its trailer and
+       the randomizer's reseeding)
    * - ``resets,case=traffic``
      - sixteen channels at full rate; an AXI reset while the pacer reads, a
        TS reset at beat 23 of a packet, a core reset, then a fresh enable
@@ -239,13 +251,18 @@ Runs
      - sixteen channels at full rate; 47 packets to channel 0 back to back,
        packet ``k`` cut by a TS reset after ``k`` beats, then one whole
        packet; then a TS reset 0 to 7 TS cycles after the last beat of a
-       packet on eight channels, each followed by a whole packet
-     - no cut packet counted, the packet after each reset accepted,
-       ``MALFORMED`` unchanged, all streams
+       packet on eight channels, each followed by a whole packet; then a TS
+       reset followed by a core reset a few TS cycles later, with ``ts_clk``
+       stopped until the core reset ends and a packet in the first TS cycle
+       after it (4 trials in ``func``, 8 in ``test_mode``)
+     - no cut packet counted, the packet after each reset accepted or
+       dropped exactly once, ``MALFORMED`` unchanged, all streams, every
+       counter after each core reset
    * - ``resets,case=start``
      - random values on every input for 60 cycles with the resets high, then
        all three resets together, each alone in traffic, and all three
-       together again
+       together again; then a ``test_mode`` phase with traffic, all four
+       channels of a quad disabled for 600 cycles and enabled again
      - an AXI read, a TS packet and sample requests in the first cycle after
        each reset, the streams of channels 0, 5, 10 and 15 after each
        core reset
@@ -413,55 +430,48 @@ both levels, where the bench passes every run.
 
    * - run
      - cycles
-     - seconds
      - result
    * - ``workload``
-     - 9,380
-     - 0.23
+     - 18,696
      - pass, 1,000 pairs per 1,000 cycles on every port
    * - ``load``
      - 10,527
-     - 0.17
      - pass
    * - ``idle``
      - 6,171
-     - 0.08
      - pass, 4 of 3,012 offered TS cycles held off
    * - ``modes``
      - 12,039
-     - 0.21
      - pass
    * - ``depth_change``
      - 9,163
-     - 0.23
      - pass
    * - ``drain``
-     - 13,678
-     - 0.30
+     - 14,062
      - pass
    * - ``regs``
      - 5,359
-     - 0.05
      - pass
+   * - ``frame``
+     - 49,635
+     - pass, 40,000 samples of channel 0
    * - ``resets,case=traffic``
-     - 9,667
-     - 0.17
+     - 10,055
      - pass
    * - ``resets,case=axi``
      - 14,391
-     - 0.17
      - pass
    * - ``resets,case=ts``
-     - 19,627
-     - 0.48
+     - 31,967
      - pass, all eight packets cut after their last beat were kept
    * - ``resets,case=start``
-     - 8,450
-     - 0.19
+     - 15,154
      - pass
 
-All eleven runs simulate in about 2.5 s on the RTL (118,000 core cycles).
-They also pass with ``+period_ns=11.111``.
+All twelve runs simulate in about 6 s on the RTL (208,000 core cycles), as signoff's bench check ran them on commit 1d077b2.
+``resets,case=ts`` also passes with ``+period_ns`` at 10.5, 11.111 and
+12.5 ns. The other runs were last run at 11.111 ns before the counter
+checks were added.
 
 To see the bench fail, we ran it on copies of the RTL with one edit each.
 
@@ -519,10 +529,15 @@ left to the gate-level runs from random starts. The RTL runs of
 and memory contents (``+verilator+rand+reset+2``, so their run names carry
 these arguments), the others from zeros.
 
+The stopped-clock trials of ``resets,case=ts`` always start ``ts_clk`` again
+in the cycle in which the core reset ends. A restart later than that, which
+the core side's wait for a low acknowledge is there for, was run only on a
+copy of the bench while the fault was mended, and is not one of the runs. A
+TS reset while ``core_clk`` is stopped has not been simulated at all.
+
 The check symbols of an RS block stay in the interleaver for over 1,280
 symbols at depth codes 0 to 3, so at those depths the runs compare mostly
 data symbols and zeros from the cleared banks. Only the depth 4 channels of
-``modes`` carry whole blocks to the ports. No run, and none of the Python
-vectors, goes as far as the end of an FEC frame (about 38,000 samples at
-64-QAM and 41,000 at 256-QAM), so the trailer and the randomizer's
-reseeding are left to the quad's unit bench.
+``modes`` carry whole blocks to the ports. Only ``frame`` goes past the end
+of an FEC frame (about 38,000 samples at 64-QAM and 41,000 at 256-QAM), and
+only at 64-QAM, so the 256-QAM trailer is left to the quad's unit bench.
