@@ -465,6 +465,10 @@ proc lift_gated_branches {} {
     }
   }
   puts "clock: $lifted gated branches moved up the tree"
+
+  # The resizer's next edit stops with EST-0104 unless the estimate is
+  # taken again first
+  estimate_parasitics -placement
 }
 
 # The tree builder gives the AXI tree's root 16 branches, twice the
