@@ -82,6 +82,16 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports core_rst_n]
 }
 
+# In the flow's reading the test controls are left free, so that the
+# functional and the shift paths between flops are both repaired. Their own
+# paths from the pins are never timed by sign-off, because both modes hold
+# them constant, and at the functional period they asked the repair for
+# 2.1 ns that no buffer gives (scan_en to the TS FIFO's 608 scan enables,
+# under the crossing bound). The flow's reading therefore leaves them out.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
+
 # boundary
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
