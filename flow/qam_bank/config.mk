@@ -94,6 +94,12 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.04
 
 # Routing
+# The repair on global route guides is left out. The route ECO repairs
+# slew, capacitance, setup and hold on the extracted wires instead, and in
+# the first full run with the gated RTL the incremental global route after
+# the guide repair's 109 buffers stopped with GRT-0116, where the first
+# global route had ended with no overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/antennas.tcl

@@ -120,7 +120,9 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: [dict size $touched] nets touched, $rerouted routed wires taken out"
-global_route -end_incremental -congestion_iterations 30 -verbose
+# Overflow that the incremental route leaves goes on to the detailed
+# router rather than stopping the flow, and sign-off's DRC judges the result.
+global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
 detailed_route {*}$::all_args
 set rounds 0
 while {$rounds < 3 && [repair_antennas]} {
