@@ -12,11 +12,13 @@ the interface description (Interface of the modulator bank).
 
 The block is not signed off. Every figure below names the run that produced
 it. make-signoff-2 is the last run of ``make signoff`` that went through both
-levels and the project's own checks (records in ``runs/``). The views and
-the model comparison come from ``make views`` on that run's routed
-databases. A sign-off run of the quad after its latest route ECO
-(qam_quad-final-3) is in progress, and the block has not yet been built on
-that quad. Its figures will come from the next ``make signoff``.
+levels and the project's own checks (records in ``runs/``), on the frozen
+RTL. The views and the model comparison come from ``make views`` on that
+run's routed databases. Since then the quad has passed sign-off in
+make-signoff-3, and the top's RTL and flow have changed (clock gates, the TS
+flush handshake, the block's clock tree and route ECO), but the present
+block has not been routed to the end. Its figures will come from the next
+``make signoff``.
 
 Outline and layers
 ------------------

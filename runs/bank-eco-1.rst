@@ -115,5 +115,10 @@ Liberty limits allow, so the block's flow now leaves buf_1 out.
 What was not run
 ----------------
 
-DRC, LVS and the bench were not run on the trial block, and the tree
-figures above are estimates after the tree, before routing.
+Sign-off's DRC on the trial block ended in an error, not a verdict: two of
+its three items passed, and one KLayout deck was killed (exit -9) with no
+output, while other runs shared the machine. So the minimum-area patches
+that extraction drops from the first route's wires are not shown to be
+restored by the second route. LVS and the bench were not run on the trial
+block, and the tree figures above are estimates after the tree, before
+routing.

@@ -7,7 +7,7 @@ all with ideal clocks until a clock tree is built and on sign-off's
 extraction once routed. Area is the standard-cell area without fill at the
 stage reached. The records of this page's runs are the files beside it.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from
-``make signoff``, and the copy here holds the figures of make-signoff-2.
+``make signoff``, and the copy here holds the quad's figures of make-signoff-3 and the block's of make-signoff-2, since the block of make-signoff-3 reached no sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,33 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - 0
      - 451,764 / 534,905
+   * - bank-eco-1
+     - qam_bank
+     - fdc9924 RTL, c146f81 flow
+     - route ECO, sign-off timing and routing checks
+     - -0.206
+     - not read
+     - -0.030
+     - 0
+     - DRC ended in an error (a deck killed)
+     - not read
+   * - make-signoff-3
+     - qam_quad
+     - 87632a1
+     - sign-off, PASS
+     - +0.381
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 453,326
+   * - make-signoff-3
+     - qam_bank
+     - 87632a1, 158bbe8, ef9bac7
+     - route ECO, router crash
+     - -13.68 before the ECO (flow's extraction, u_quad2 clock pin 1.8 ns late)
+     - not read
+     - -1.10 before the ECO
+     - 0
+     - not run
+     - not read

@@ -16,15 +16,15 @@ qam_bank,timed_endpoints,20608
 qam_bank,wire_length_um,2.61787e+06
 qam_quad,bench_cycles,10527
 qam_quad,bench_pairs_per_kcycle,1000
-qam_quad,cell_area_um2,451786
+qam_quad,cell_area_um2,453326
 qam_quad,core_area_um2,2.90667e+06
 qam_quad,die_area_um2,2.98121e+06
 qam_quad,excepted_endpoints,0
 qam_quad,exceptions,4
-qam_quad,hold_slack_ns,-0.030398
+qam_quad,hold_slack_ns,0.01755
 qam_quad,period_ns,9.708
-qam_quad,power_mw,39.5904
-qam_quad,setup_slack_ns,0.507698
+qam_quad,power_mw,39.6343
+qam_quad,setup_slack_ns,0.380766
 qam_quad,synth_cells,24413
 qam_quad,timed_endpoints,18270
-qam_quad,wire_length_um,1.60249e+06
+qam_quad,wire_length_um,1.60329e+06

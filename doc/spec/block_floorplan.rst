@@ -431,6 +431,12 @@ drives the long wire.
 Route ECO
 ---------
 
+The flow's repair on the global route's guides is left out, because its
+incremental route stopped make-signoff-3 with GRT-0116, and the ECO below
+does that repair on extracted wires. In the same run the ECO's second route
+then crashed in the detailed router, so this stage is not yet shown to
+finish on the present block (run make-signoff-3).
+
 Repair before routing works on estimated wires. In make-signoff-2 the routed
 block then missed setup by 0.126 ns through chains of buf_1 fanout buffers
 that the estimates had passed, hold by 0.022 ns at packet buffer data pins,

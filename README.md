@@ -12,60 +12,60 @@ polyphase interpolator. An outside channel combiner pulls 16-bit I/Q samples
 from each quad, four samples per symbol. A sky130hd build of the same RTL is
 kept as the reference.
 
-![routed qam_bank](runs/qam_bank_routed.png)
+![routed qam_bank, make-signoff-2](runs/qam_bank_routed.png)
 
-The design is **not signed off**. Both levels go to GDS, the quad's GDS is
-merged into the block's, and both have had complete sign-off runs in modes
-`func` and `shift`. The quad's run is OPEN (one net over the slew limit, and
-its record), and the block's FAILS on a handful of hold, setup and
-electrical misses and on its mutants. The project's own checks run after
-them, and one of them, idle power, misses its limit. Every miss stands in
-`signoff/pending` with its figure. `make signoff` was run from a clean checkout twice
-(runs make-signoff-1 and make-signoff-2 in `runs/`; the second went through
-in one piece). The targets table
-below gives the development runs of the same flow, qam_quad-final-2 and
-qam_bank-final-1.
+The design is **not signed off**. The quad `qam_quad` is: make-signoff-3
+(a `make signoff` run from a clean clone of commit 87632a1) gives SIGNOFF
+PASS for it, with every check passing. The block `qam_bank` is not. Since
+make-signoff-2 the top's RTL has two changes (clock gates for idle power, and
+a fix of the TS flush handshake that the bench found), and the block flow has
+a new clock tree, a route ECO on extracted wires and a better AXI balance.
+In make-signoff-3 the block's route ECO stopped when the detailed router
+crashed, after the first route had come out with `u_quad2`'s clock pin
+1.8 ns late, so the present block has no GDS and no sign-off run, and the
+own checks, which read the block's sign-off outputs, were not run. The
+block's figures below are therefore those of make-signoff-2, on the frozen
+RTL. Every open item stands in `signoff/pending`. Records of the runs are in
+`runs/`.
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
+| make-signoff-3 (87632a1; the block resumed at ef9bac7, see its record) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass | no GDS: the route ECO's second route crashed in the detailed router; before it, setup -13.68 ns and hold -1.10 ns on the flow's extraction, from `u_quad2`'s late clock pin | not run |
 | make-signoff-2 (fdc9924) | OPEN: hold -0.030 ns on two bank data pins, all else passes | FAIL: setup -0.126 ns (2 endpoints), hold -0.022 ns (8), two nets over 300 fF, `axi_clk` root fanout 16, a stale pending row; mutants and levels open | flat timing (setup -0.126 ns), clock tree (AXI pair 0.517 ns apart) and idle power (16.26%) fail; the six others pass |
 | make-signoff-1 | FAIL: hold -0.024 ns on two bank data pins; stale pending rows | FAIL: setup -0.639 ns (3 endpoints), hold -0.023 ns (8), one clock pin at 153 ps slew, 5 nets over 300 fF, `axi_clk` root fanout 16, levels; mutants open | flat timing (setup -0.639 ns), clock tree (AXI pair 0.482 ns apart) and idle power (16.26%) fail; EM, IR split, outline, scan shift, four-state and reference pass |
-| qam_quad-final-2, qam_bank-final-1 | OPEN: one net at 2.827 ns slew, record | FAIL: setup -0.035 ns (1), hold -0.068 ns (7), one output at 319 fF, `axi_clk` root fanout 16; mutants and levels open | idle power and flat timing fail, the seven others pass |
 
 ## RTL freeze
 
-The RTL is frozen. The first full pass made no RTL change. Its timing,
-scan and electrical misses lie in the flow, and those it mended were mended
-there. One miss points at the RTL as well and is left open: idle power is
-16.25% against 15%, and 4.5 mW of the idle figure are the 1,024 event
-counter flops, which the plan keeps on the ungated core clock (the top gates
-only the packet buffer writes and the symbol feeds). The rest of the excess
-lies in the top's clock tree and port buffers, which the flow can still
-reduce. A counter clock gate would be an RTL change after the freeze, with
-the idle power report as its reason, and a change to the plan's gating.
-
-The outlines were fixed at the freeze from the routed area of that pass, as
-the specification derives them (Quad floorplan, section Outline; Block
-floorplan, section Outline):
+The RTL was frozen after the first full pass. The outlines were fixed at the
+freeze from the routed area of that pass, as the specification derives them
+(Quad floorplan, section Outline; Block floorplan, section Outline):
 
 | level | outline | notes |
 |---|---|---|
 | `qam_quad` | 1,942.56 x 1,534.68 um, core 1,922.40 x 1,512.00 um (400 rows) | (451,310 + 1,055,785 um2) / 0.52 = 2.898 mm2 of core, with W = 1.5 H - 359.75 for the block's 3:2 |
 | `qam_bank` | 4,826.88 x 3,217.62 um, aspect 1.5001 | spine 840.96 um, mid channel 39.90 um, margins 50.40 um west and east, 54.18 um north and south |
 
-After the freeze every RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
+Two RTL changes have been made since, each for a reason from a report or a
+failing test, named in its commit. Both are in the top level only.
+
+| change | reason |
+|---|---|
+| clock gates for the 64 event counters (one per channel), `CHAN_CFG`, `MALFORMED` and the TS FIFO entries | the idle power check of make-signoff-2 gave 16.26% against 15%, with 4.5 mW in the ungated counters; this changes the plan's top gating (specification, Top level, section Clock gating; design review rows G1 to G8) |
+| TS flush handshake: the request synchronizer also clears on the core reset, and the core side raises a request only once the acknowledge is low | the bench run `resets,case=ts` lost or doubled a packet when `ts_clk` stopped through a core reset (design review row T1) |
 
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
-made it. Timing is at the slow corner (1.08 V, 125 C) for setup and at the
+made it. The quad's come from make-signoff-3. The block's and the own
+checks' come from earlier runs on the frozen RTL, before the two RTL changes
+and the block flow's closure work, because the present block has not reached
+sign-off. Timing is at the slow corner (1.08 V, 125 C) for setup and at the
 fast corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
 specification's uncertainty, on sign-off's own extraction.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.652 ns, hold +0.024 ns | qam_quad-final-2, 6caef2b | met |
+| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-3, 87632a1 | met |
 | core clock, block | 103 MHz, setup and hold at every corner | setup -0.035 ns (one endpoint), hold -0.068 ns (seven endpoints at the packet buffers' data pins), by the quads' views | qam_bank-final-1, 4a8bb4a | open |
 | flat timing, both levels | setup and hold in both modes, slow and fast | the block's own misses and no others: setup -0.035 ns (one endpoint), hold -0.068 ns (seven endpoints); the quads' paths hold | qam_bank-final-1, 4a8bb4a | open |
 | clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.458 ns, insertion 3.33 to 3.79 ns (16,706 sinks, slow); quad pins at 1.12 to 1.16 ns (budget 1.8), at most 2.63 ns inside a quad (budget 3.0) | qam_bank-final-1, 4a8bb4a | met |
@@ -73,7 +73,7 @@ specification's uncertainty, on sign-off's own extraction.
 | throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL and on every netlist the reference check ran | qam_bank-final-1, 4a8bb4a | met |
 | request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | qam_bank-final-1, 4a8bb4a | met on RTL and gates |
 | bit-exact streams | equal to the reference model and across netlists | every valid sample checked against the model; the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist | qam_bank-final-1, 4a8bb4a | met |
-| idle power | at most 15% of full 256-QAM load, standard cells | 16.25% (29.57 against 181.98 mW) | qam_bank-final-1, 4a8bb4a | open |
+| idle power | at most 15% of full 256-QAM load, standard cells | 16.25% (29.57 against 181.98 mW) on the frozen RTL; with the new clock gates 8.51% on the top's synthesis netlist (an estimate without wires or clock tree) | qam_bank-final-1, 4a8bb4a; synthesis of 2307ffd | open |
 | full-load power | none | block 202.6 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | qam_quad-final-2, qam_bank-final-1 | |
 | static IR drop | 2.0% quad, 1.0% top | quad 0.081%, top 0.073%, 0.148% for a quad under the top | qam_quad-final-2, qam_bank-final-1 | met |
 | DC electromigration | no grid segment over the technology's limit | worst segment at 0.238 of its limit (both levels, typical currents) | qam_bank-final-1, 4a8bb4a | met |
@@ -83,11 +83,11 @@ specification's uncertainty, on sign-off's own extraction.
 | top size | about 12,000 cells | 22,846 synthesized, 21,122 logic cells, 29,735 routed (quads as macros) | qam_bank-final-1, 4a8bb4a | over plan |
 | scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | qam_bank-final-1, 4a8bb4a | met |
 | reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | qam_bank-final-1, 4a8bb4a | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20; block 23 of 30 and control passed | qam_quad-final-2, qam_bank-final-1 | block open |
+| mutants | 26 of 30 and 14 of 20 caught | quad passes (make-signoff-3); block 25 of 30 with the present bench and RTL, the five survivors argued in `signoff/pending` | make-signoff-3; development run on 1d077b2 | block open |
 | coverage | 90% of lines and branches | quad 100% and 99.6%; block passed; run in CI | qam_quad-final-2, qam_bank-final-1 | met |
-| DRC, LVS, routing, antennas | clean, no waiver | both levels pass | qam_quad-final-2, qam_bank-final-1 | met |
-| electrical | Liberty and SDC limits | quad: one net at 2.827 ns slew (limit 2.507); block: one output at 319 fF (limit 300), 16 sinks on the `axi_clk` root (limit 8) | qam_quad-final-2, qam_bank-final-1 | open |
-| sign-off | SIGNOFF PASS at every level | quad OPEN, 28 checks pass; block FAIL, 26 checks pass, slack and electrical fail, mutants and levels open | qam_quad-final-2, qam_bank-final-1 | not signed off |
+| DRC, LVS, routing, antennas | clean, no waiver | quad passes (make-signoff-3); block passed in qam_bank-final-1 on the frozen RTL | make-signoff-3; qam_bank-final-1 | quad met |
+| electrical | Liberty and SDC limits | quad passes (make-signoff-3); block: one output at 319 fF (limit 300), 16 sinks on the `axi_clk` root (limit 8) | make-signoff-3; qam_bank-final-1 | block open |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks pass; block: no sign-off run of the present design (make-signoff-3 stopped in its route ECO) | make-signoff-3, 87632a1 | quad signed off, block not |
 
 Open items stand in `signoff/pending`, each with its figure. The plan's
 `core_clk` trunk on TopMetal1 is not built: the tree comes from the flow's
@@ -132,7 +132,8 @@ the placed quad and the synthesized top.
 
 builds both levels from synthesis to GDS (the quad, its routed views, the
 block with the quad's GDS merged in, and the sky130 reference), runs
-`signoff run --record` on `qam_quad` and then on `qam_bank`, runs the own
+`signoff run --record` on `qam_quad` beside the block's flow and then on
+`qam_bank`, runs the own
 checks on the result and prints a summary whose exit status is 0 only if
 both verdicts are PASS or OPEN and every failing own check has its row in
 `signoff/pending`. It takes about four hours with six flow
