@@ -118,8 +118,14 @@ Before and after
 Next
 ----
 
-* Find why the clock route to ``u_quad2``'s pin is 1.8 ns slow, first on
-  the guides and the layer of that net.
+* The clock to ``u_quad2``'s pin. A look at the global route database
+  (``estimate_parasitics -global_routing``) after the run shows the tree
+  builder put each quad pin on a leaf net with other sinks far away:
+  ``u_quad2/core_clk`` hangs on ``clknet_leaf_9_core_clk``, a buf_8 at
+  (2,143, 1,130) with 0.49 pF of wire, and ``u_quad1`` and ``u_quad3`` share
+  a buf_16 leaf with 0.57 pF. The slew sizing step works on the placement
+  estimate, which did not see that load. Each quad pin needs a driver of its
+  own beside the pin, fed from the trunk, which is the plan's structure.
 * The global route repair's incremental route (GRT-0116) and the ECO's
   second route (a crash) both stopped on this block, and the trial block,
   with the placement of make-signoff-2, passed both. Try the guide repair
