@@ -49,7 +49,22 @@ bank-cts: bank-place
 bank-grt: bank-cts
 	$(BANK_ORFS) grt
 
+# The first detailed route, then the route ECO in a session of its own on
+# that database (flow/qam_bank/route_eco.tcl), which writes the block's
+# 5_2_route.odb again, and then the flow's fill. The first route is kept as
+# 5_2_route_first.odb. The ECO runs again whenever the first route is newer
+# than its stamp. When the incremental second route fails, the ECO is run
+# once more with every signal wire taken out and the block routed again.
+BANK_ECO = $(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/qam_bank/route_eco.tcl
 bank-route: bank-cts
+	$(BANK_ORFS) $(BANK_RESULTS)/5_2_route.odb
+	if [ ! -f $(BANK_RESULTS)/5_2_route_eco.done ] || [ $(BANK_RESULTS)/5_2_route.odb -nt $(BANK_RESULTS)/5_2_route_eco.done ]; then \
+	  cp $(BANK_RESULTS)/5_2_route.odb $(BANK_RESULTS)/5_2_route_first.odb && \
+	  { $(BANK_ECO) RUN_LOG_NAME_STEM=5_2_route_eco \
+	    || { echo "bank: the incremental route ECO failed, routing every net again"; \
+	         BANK_ECO_REROUTE=all $(BANK_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_all; }; } && \
+	  touch $(BANK_RESULTS)/5_2_route_eco.done; \
+	fi
 	$(BANK_ORFS) route
 
 # The routed quad's GDS is merged into the block's

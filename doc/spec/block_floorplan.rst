@@ -310,14 +310,37 @@ edge, so the mirrored placement puts the pins at (1,992.96 or 2,833.92,
 2,396.10 or 821.52), 420.48 um across and 787.29 um up or down from the
 centre, and the path from the block pin to a quad pin is about 2,817 um.
 
-The trunk is not built. The flow's tree builder gives a tree with clusters
-of at most eight sinks (the cells' fanout limit) and buffers every 200 um,
-and it meets the skew and insertion limits with room (the clock tree check
-below), so the trunk would add a hand-built structure and no margin. The
-builder balances the quad pins against the top's registers with the
-insertion delay that the quad views give (2.26 to 2.40 ns at the slow
-corner), so the quad pins are clocked early and the top's registers wait
-behind about 30 delay buffers.
+The TopMetal1 trunk is not built as drawn. The flow's tree builder gives a
+tree with clusters of at most eight sinks (the cells' fanout limit) and
+buffers every 200 um, and balances the quad pins against the top's
+registers with the insertion delay that the quad views give (2.26 to
+2.40 ns at the slow corner), so the quad pins are clocked early and the
+top's registers wait behind about 30 delay buffers. The builder hung the
+quad pins on leaf nets shared with sinks far away, and in make-signoff-3
+one of them, a buf_8 with 0.49 pF of routed wire, brought ``u_quad2``'s pin
+1.8 ns later than its estimate. The plan's structure therefore comes back
+in buffered form: after the tree, each quad pin leaves its leaf and gets a
+branch of its own from the tree's root at the block centre, three buf_16
+stages long. Each quad pin faces a packet buffer across a 28 um channel,
+and the memory blocks Metal1 to Metal4 over the spine's whole width, so the
+branch goes round it: one stage beside the root, one at the mouth of the
+channel 15 um clear of the memory's edge, and one beside the pin in the
+channel. The four branches are mirror images, about 1.2 mm each. Delay
+cells may go ahead of a branch's first stage to keep each pin at the mean
+arrival that the tree builder gave the four pins; none was needed in
+bank-route-2 (pins within 0.03 ns of that mean by estimate).
+
+The tree's nets are routed without the builder's non-default rule (double
+spacing). Over a packet buffer only TopMetal1 runs upright. In the first
+global route of make-signoff-3, 29 of the 51 overflowing routing cells
+after five rounds lay on two tree nets that cross a memory there, and the
+30 rounds of rerouting sent signal nets round the quads on detours of
+several millimetres: in the development run before bank-route-2, one
+``cfg_`` net into ``u_quad3`` was estimated at 15 ns of wire delay. With
+the rule taken off and the quad branches drawn round the memories, the
+global route of bank-route-2 ended its rerouting after 11 rounds, with 9%
+less wire (3.34 against 3.68 m), and the worst setup slack on its guides
+was -1.00 ns against -8.74 ns.
 
 Every clock buffer of the top is a buf_8 (``CTS_BUF_LIST``). Without a list
 the builder made all of its 800 buffers buf_16, and since most of the top's

@@ -599,3 +599,169 @@ proc within_tree {net root} {
   }
   return 0
 }
+
+# Arrival of a quad's clock pin at one corner, on the present estimate
+proc quad_arrival {quad corner} {
+  # The arrivals are read from the timer's paths, which exist only once
+  # timing has been updated
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin "[$quad getName]/core_clk"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $arrivals core_clk $corner]
+}
+
+# Each quad's clock pin on a branch of its own from the tree's root, as the
+# plan has it: the tree builder hung the pins on leaf nets shared with sinks
+# far away, and in make-signoff-3 one such leaf (a buf_8 with 0.49 pF of
+# routed wire) brought u_quad2's pin 1.8 ns later than its estimate, where
+# the placement estimate had seen no such load. The branch is three buf_16
+# stages. Each quad's clock pin faces a packet buffer across a 28 um
+# channel, and the memory blocks the spine's lower layers over its whole
+# width, so the branch goes round it: one stage beside the root at the
+# block centre, one at the mouth of the channel just clear of the memory's
+# edge, and one beside the pin in the channel. No stage drives more than
+# about 1 mm. The pins keep the arrival that the tree builder gave them
+# from the quads' insertion delay: delay cells go ahead of a branch's first
+# stage while that brings its pin nearer to the mean of the four arrivals
+# that the tree builder made.
+proc build_quad_branches {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findInst clkbuf_0_core_clk]
+  if {$root eq "NULL"} {
+    error "clock: no core_clk tree root"
+  }
+  set root_net [[$root findITerm X] getNet]
+  lassign [[$root findITerm X] getAvgXY] found cx cy
+  set cx [expr {$cx / double($dbu)}]
+  set cy [expr {$cy / double($dbu)}]
+
+  set quads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "qam_quad"} {
+      lappend quads $inst
+    }
+  }
+  estimate_parasitics -placement
+  set target 0.0
+  foreach quad $quads {
+    set target [expr {$target + [quad_arrival $quad slow] / [llength $quads]}]
+  }
+
+  # Off the leaves. Buffers left without a load go at the end of the
+  # stage (prune_clock_buffers), since an odb edit here would leave the
+  # parasitics estimate inconsistent for insert_buffer (EST-0104).
+  foreach quad $quads {
+    set leaf [[$quad findITerm core_clk] getNet]
+    disconnect_pin [$leaf getName] "[$quad getName]/core_clk"
+  }
+  estimate_parasitics -placement
+
+  set first_stage [dict create]
+  foreach quad $quads {
+    set name [$quad getName]
+    set pin "$name/core_clk"
+    lassign [[$quad findITerm core_clk] getAvgXY] found px py
+    set px [expr {$px / double($dbu)}]
+    set py [expr {$py / double($dbu)}]
+    set sx [expr {$px < $cx ? -1 : 1}]
+    set sy [expr {$py < $cy ? -1 : 1}]
+    # The packet buffer across the channel from the pin
+    set channel_x [expr {$px - 15 * $sx}]
+    set mouth_y $py
+    foreach memory [$block getInsts] {
+      if {[[$memory getMaster] getName] ne $::env(SRAM_CELL)} {
+        continue
+      }
+      set box [$memory getBBox]
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      if {$py > $y0 && $py < $y1 && $x0 < $cx && $x1 > $cx} {
+        set channel_x [expr {$sx < 0 ? ($px + $x0) / 2 : ($px + $x1) / 2}]
+        set mouth_y [expr {$sy < 0 ? $y1 + 15 : $y0 - 15}]
+      }
+    }
+    connect_pin [$root_net getName] $pin
+    estimate_parasitics -placement
+    set stages [list \
+      [list [expr {$cx + 10 * $sx}] [expr {$cy + 10 * $sy}]] \
+      [list $channel_x $mouth_y] \
+      [list $channel_x $py]]
+    set index 0
+    foreach location $stages {
+      set net [[$quad findITerm core_clk] getNet]
+      set cell [insert_buffer -net [$net getName] -load_pins [get_pins $pin] -buffer_cell sg13g2_buf_16 \
+        -location $location -buffer_name ${name}_clk_branch_$index -net_name ${name}_clk_branch_$index]
+      mark_clock_nets $cell
+      estimate_parasitics -placement
+      if {$index == 0} {
+        dict set first_stage $name [get_full_name $cell]
+      }
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+
+  # Delay cells ahead of each branch, while they bring its pin nearer to
+  # the target
+  foreach quad $quads {
+    set name [$quad getName]
+    set first [$block findInst [dict get $first_stage $name]]
+    lassign [[$first findITerm A] getAvgXY] found fx fy
+    set location [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
+    set error [expr {[quad_arrival $quad slow] - $target}]
+    set added 0
+    while {$added < 12 && $error < 0} {
+      set feed [[$first findITerm A] getNet]
+      set cell [insert_buffer -net [$feed getName] -load_pins [get_pins [$first getName]/A] \
+        -buffer_cell sg13g2_dlygate4sd1_1 -location $location \
+        -buffer_name ${name}_clk_delay_$added -net_name ${name}_clk_delay_$added]
+      mark_clock_nets $cell
+      estimate_parasitics -placement
+      set trial [expr {[quad_arrival $quad slow] - $target}]
+      if {abs($trial) > abs($error)} {
+        # Bypassed here, and removed with its net by prune_clock_buffers
+        set inst [$block findInst [get_full_name $cell]]
+        set output [[$inst findITerm X] getNet]
+        disconnect_pin [$output getName] [$first getName]/A
+        connect_pin [[[$inst findITerm A] getNet] getName] [$first getName]/A
+        estimate_parasitics -placement
+        break
+      }
+      set error $trial
+      incr added
+    }
+    puts [format "clock: %s on its own branch with %d delay cells, %.3f ns from the tree's mean of %.3f ns" \
+      $name $added [expr {$error * 1e9}] [expr {$target * 1e9}]]
+  }
+}
+
+# Clock buffers that drive no load, with their nets, up the tree
+proc prune_clock_buffers {} {
+  set block [ord::get_db_block]
+  set pruned 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [net_loads $net] > 0} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        continue
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr pruned
+      set again 1
+    }
+  }
+  puts "clock: $pruned tree buffers without a load removed"
+}

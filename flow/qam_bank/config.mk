@@ -103,9 +103,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/antennas.tcl
-# Repair on the extracted parasitics of the first route, and a second
-# route of the nets it touches only
-export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW)/eco.tcl
+# The repair on the extracted parasitics of the first route, and the second
+# route, are a stage of their own after the flow's detailed route
+# (route_eco.tcl, run by flow/bank.mk's bank-route).
 
 # Fill and GDS
 # No decap cells in the fill, as in the quad. The quad's GDS is merged in.

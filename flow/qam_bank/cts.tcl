@@ -19,6 +19,8 @@ read_sdc $::env(BANK_SDC)
 estimate_parasitics -placement
 clock_report cts
 
+build_quad_branches
+
 split_clock_fanout 8
 size_clock_buffers 0.15
 lift_gated_branches
@@ -27,6 +29,7 @@ clock_report balanced
 report_transfer balanced
 
 repair_timing_helper
+prune_clock_buffers
 
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,22 @@ set ::env(CAP_MARGIN) 20
 # the layers are 13% and 6% used overall, so the upper layers keep only 5%.
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
+# The tree builder gives its nets a non-default rule of double spacing.
+# Over a packet buffer only TopMetal1 runs upright, with a capacity of two
+# in a routing cell there. In the first global route of make-signoff-3, 29
+# of the 51 overflowing cells after five rounds lay on two tree nets that
+# cross a memory, and its 30 rounds of rerouting sent signal nets round the
+# quads on detours of several millimetres. The tree's nets are routed at
+# the default width and spacing.
+set stripped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr stripped
+  }
+}
+puts "grt: non-default rule taken off $stripped clock nets"
+
 # The quad's abstract carries no antenna values, so the repair cannot see
 # the gates behind a quad's inputs or the diffusion behind its outputs. A
 # diode goes beside every quad input and beside every gate that a quad
