@@ -765,3 +765,62 @@ proc prune_clock_buffers {} {
   }
   puts "clock: $pruned tree buffers without a load removed"
 }
+
+# The tree builder hangs a few registers on upper tree nets that also run
+# to far branches. In bank-route-2 clknet_4_1_0_core_clk_regs, a buf_16 net
+# with 0.36 pF of routed wire out to a leaf buffer 1.26 mm away across a
+# packet buffer, gave u_packet_writer/stage_keep's clock pin 168.6 ps of
+# slew at the typical corner against sign-off's 150 ps, where the
+# placement estimate had passed it. On every clock net whose loads span
+# more than 400 um (half the bounding box's perimeter, the driver
+# included), the register clock pins go behind a buf_8 of their own at
+# their centre, so that no register hangs on a long tree wire.
+proc isolate_register_sinks {span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set isolated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && ![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$extent <= $span} {
+      continue
+    }
+    set pins [lmap sink $sinks {
+      sta::find_pin "[[[lindex $sink 0] getInst] getName]/CLK"
+    }]
+    set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]) / $dbu}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]) / $dbu}]
+    # A plain name: a net inside a module may carry a bus index, which the
+    # inserted instance's name would then hold escaped
+    set name "clock_registers_$isolated"
+    mark_clock_nets [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list $cx $cy] -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    puts [format "clock: %d registers of %s (%.0f um) behind a buffer of their own" \
+      [llength $sinks] [$net getName] $extent]
+    incr isolated
+  }
+  puts "clock: $isolated long tree nets with registers split"
+}
