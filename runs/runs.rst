@@ -7,7 +7,7 @@ all with ideal clocks until a clock tree is built and on sign-off's
 extraction once routed. Area is the standard-cell area without fill at the
 stage reached. The records of this page's runs are the files beside it.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from
-``make signoff``, and the copy here holds the quad's figures of make-signoff-3 and the block's of make-signoff-2, since the block of make-signoff-3 reached no sign-off.
+``make signoff``, and the copy here holds make-signoff-4's figures of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,33 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - not run
      - not read
+   * - bank-route-2
+     - qam_bank
+     - 3d30e46 (flow tried before that commit)
+     - GDS, sign-off timing only
+     - +0.156
+     - 0
+     - -0.067 (one-pass ECO)
+     - 0
+     - not run
+     - not read
+   * - make-signoff-4
+     - qam_quad
+     - 3d30e46
+     - sign-off, PASS
+     - +0.381
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 453,326
+   * - make-signoff-4
+     - qam_bank
+     - 3d30e46
+     - sign-off, FAIL
+     - +0.156
+     - 0
+     - -0.067
+     - 0
+     - 0
+     - 542,810

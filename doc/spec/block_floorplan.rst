@@ -348,7 +348,7 @@ sinks are on the ungated clock, that tree toggles in standby as much as under
 load. On one placement the clock group's power at the slow corner, right
 after the tree, was 15.8 mW with buf_16, 9.6 mW with buf_8 and 6.6 mW with
 buf_4 (run bank-eco-1). The buf_4 tree left the gated event counters up to
-1.0 ns after the earliest top register, over the skew limit. Five steps
+1.0 ns after the earliest top register, over the skew limit. These steps
 follow the tree:
 
 * The packet buffers' clock pins are taken off before the tree, because the
@@ -362,6 +362,11 @@ follow the tree:
 * Clock buffers whose output slew is estimated over 0.15 ns at the slow
   corner go one size up, twice over, which keeps the register clock pins
   under sign-off's 150 ps at the typical corner.
+* Registers that hang on a tree net whose loads span more than 400 um go
+  behind a buf_8 of their own at their centre. The slew sizing reads the
+  placement estimate, and in bank-route-2 a buf_16 net running 1.26 mm
+  across a packet buffer to a leaf buffer also clocked two registers, one
+  of them at 168.6 ps of slew at the typical corner once routed.
 * The tree builder balances gated branches against free ones only coarsely,
   and some event counter gates came out 0.2 to 0.4 ns after the mean of the
   top's registers. The clock input of every gate that is more than 0.15 ns
@@ -378,7 +383,9 @@ follow the tree:
 * The constraints are read again, so that the port budgets count from the
   tree's mean arrival, and timing is repaired at both corners.
 
-After routing, the flow's own extraction gives these arrivals:
+The project's clock tree check on make-signoff-4's block (commit 3d30e46),
+on sign-off's parasitics and derates, gives these arrivals from the block
+pin:
 
 .. list-table::
    :header-rows: 1
@@ -387,25 +394,26 @@ After routing, the flow's own extraction gives these arrivals:
      - slow corner (ns)
      - fast corner (ns)
    * - quad clock pins
-     - 1.01 to 1.04
-     - 0.57 to 0.61
-   * - top registers, latest
-     - 3.52
-     - 1.64
-   * - packet buffer clock pins
-     - 3.29 to 3.33
-     - 1.53 to 1.55
-   * - AXI front end (``axi_clk``)
-     - 3.06 to 3.10
-     - 1.33
-   * - register file, mean
-     - 3.33
-     - 1.50
+     - 1.38 to 1.46
+     - 0.67 to 0.73
+   * - quad registers (pin to register, inside the quad)
+     - 2.27 to 2.47
+     - 0.93 to 1.05
+   * - top registers
+     - 3.90 to 4.95, mean 4.53
+     - 1.66 to 2.12, mean 1.96
+   * - AXI front end (``axi_clk``), mean
+     - 4.10
+     - 1.77
+   * - register file interface registers, mean
+     - 4.16
+     - 1.76
 
 The split of the insertion budget, 1.8 ns to a quad pin and 3.0 ns inside
-it, therefore holds with room, but the top's own registers take up to
-3.5 ns. The project's clock tree check measures skew and insertion over
-every ``core_clk`` sink of the flat block from the sign-off parasitics.
+it, holds, and so does the insertion limit of 5.1 ns. The skew limit of
+0.8 ns does not: the flat skew is 1.29 ns at the slow corner, most of it
+inside the top's own tree, where the gated event counters arrive last and
+the register file first (open item checks:clock_tree).
 
 Scan chains
 -----------
@@ -456,9 +464,16 @@ Route ECO
 
 The flow's repair on the global route's guides is left out, because its
 incremental route stopped make-signoff-3 with GRT-0116, and the ECO below
-does that repair on extracted wires. In the same run the ECO's second route
-then crashed in the detailed router, so this stage is not yet shown to
-finish on the present block (run make-signoff-3).
+does that repair on extracted wires. Run in the session of the first
+detailed route, the ECO's second route crashed in the detailed router's pin
+access twice (make-signoff-3, and bank-route-2 with 664 touched nets), so
+each pass of the ECO is a session of its own on the routed database
+(``flow/qam_bank/route_eco.tcl``, run by ``bank-route`` in
+``flow/bank.mk``). Loaded fresh, the same database and the same 664 nets
+routed to zero violations (bank-route-2). Should a pass's incremental route
+still fail, ``bank-route`` runs that pass again with every signal wire
+taken out and the block routed again from new guides, as the quad's ECO
+does.
 
 Repair before routing works on estimated wires. In make-signoff-2 the routed
 block then missed setup by 0.126 ns through chains of buf_1 fanout buffers
@@ -467,7 +482,9 @@ and the capacitance limit on two configuration nets. The route step
 therefore ends with a repair on the routed block's own parasitics
 (``flow/qam_bank/eco.tcl``):
 
-#. Each corner is extracted as sign-off extracts it, the slow one with 12%
+#. Each corner is extracted as sign-off extracts it, in a session of its
+   own so that extraction does not take the router's minimum-area patches
+   off the wires that the incremental route keeps, the slow one with 12%
    more capacitance than the kit's nominal rules and the fast one with 12%
    less, and read from a SPEF of its own. On nominal capacitance alone the
    ECO had passed a setup path that sign-off read at -0.21 ns (run
@@ -481,10 +498,14 @@ therefore ends with a repair on the routed block's own parasitics
    of run bank-eco-1 the offsets were centred at 0.61 ns at the slow corner
    before, with 0.65 ns the worst, and two added cells brought the worst to
    0.12 ns.
-#. Slew and capacitance are repaired with 20% to spare, then setup with
-   0.1 ns and hold with 0.1 ns to spare. The packet buffers ask 0.35 ns of
-   hold at their data pins, and this hold repair is the last change to
-   those nets.
+#. The first pass repairs slew and capacitance with 20% to spare and
+   setup with 0.1 ns, and routes. The second pass extracts that route and
+   repairs hold with 0.1 ns to spare, and routes again, so the hold repair
+   is the last change and reads every net as routed. The packet buffers
+   ask 0.35 ns of hold at their data pins. In one pass, a net that the
+   slew repair had split kept the first route's parasitics of the whole
+   net in the timer, and a scan path that the hold repair read at
+   +0.23 ns missed by 0.067 ns at sign-off once routed (bank-route-2).
 #. Only new and resized cells move in legalization.
 #. Every net whose pins changed, or whose cells moved or changed type, loses
    its wires. The global router routes those nets again from their old

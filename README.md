@@ -12,27 +12,39 @@ polyphase interpolator. An outside channel combiner pulls 16-bit I/Q samples
 from each quad, four samples per symbol. A sky130hd build of the same RTL is
 kept as the reference.
 
-![routed qam_bank, make-signoff-2](runs/qam_bank_routed.png)
+![routed qam_bank, make-signoff-4](runs/qam_bank_routed.png)
 
-The design is **not signed off**. The quad `qam_quad` is: make-signoff-3
-(a `make signoff` run from a clean clone of commit 87632a1) gives SIGNOFF
-PASS for it, with every check passing. The block `qam_bank` is not. Since
-make-signoff-2 the top's RTL has two changes (clock gates for idle power, and
-a fix of the TS flush handshake that the bench found), and the block flow has
-a new clock tree, a route ECO on extracted wires and a better AXI balance.
-In make-signoff-3 the block's route ECO stopped when the detailed router
-crashed, after the first route had come out with `u_quad2`'s clock pin
-1.8 ns late, so the present block has no GDS and no sign-off run, and the
-own checks, which read the block's sign-off outputs, were not run. The
-block's figures below are therefore those of make-signoff-2, on the frozen
-RTL. Every open item stands in `signoff/pending`. Records of the runs are in
-`runs/`.
+The design is **not signed off**. The quad `qam_quad` is: make-signoff-4, a
+`make signoff` run in one piece from a clean clone of commit 3d30e46, gives
+SIGNOFF PASS for it with every check passing. The block `qam_bank` is not:
+the same run gives SIGNOFF FAIL with setup met (+0.156 ns), DRC, LVS,
+routing, antennas, IR, power, equivalence and gate-level simulation
+passing, and these misses left:
+
+* hold -0.067 ns at three scan inputs fed straight from register file flops
+  (fast corner), which the route ECO's one-pass repair misread;
+* one register clock pin at 168.6 ps of slew against 150 ps;
+* 25 of 30 mutants caught against 26 (five survivors argued in
+  `signoff/pending`);
+* two pending rows that the run showed stale (the electrical limits and
+  `levels` pass), which the tool fails as rows under which nothing fails;
+* own checks: the flat `core_clk` skew is 1.29 ns against 0.8 ns at the
+  slow corner (the top's own registers span 1.05 ns), and flat timing has
+  the same hold miss. Idle power passes at 10.87% against 15%, and the
+  other six own checks pass.
+
+The flow after that run (the present commit) repairs hold in a second ECO pass on
+routed wires and gives registers on long tree nets a buffer of their own. On
+the same placed block in development that took hold to +0.058 ns and the
+clock slew under the limit, with setup at -0.021 ns
+(run bank-route-2); no `make signoff` has run it. Every open item
+stands in `signoff/pending`. Records of the runs are in `runs/`.
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
-| make-signoff-3 (87632a1; the block resumed at ef9bac7, see its record) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass | no GDS: the route ECO's second route crashed in the detailed router; before it, setup -13.68 ns and hold -1.10 ns on the flow's extraction, from `u_quad2`'s late clock pin | not run |
+| make-signoff-4 (3d30e46) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass | FAIL: setup +0.156 ns, hold -0.067 ns (3 endpoints), one clock pin at 168.6 ps; mutants 25 of 30; two stale pending rows (electrical, levels) | clock tree (skew 1.29 ns) and flat timing (hold -0.067 ns) fail; idle power (10.87%), EM, IR split, outline, scan shift, four-state and reference pass |
+| make-signoff-3 (87632a1; the block resumed at ef9bac7, see its record) | PASS: the same figures | no GDS: the route ECO's second route crashed in the detailed router | not run |
 | make-signoff-2 (fdc9924) | OPEN: hold -0.030 ns on two bank data pins, all else passes | FAIL: setup -0.126 ns (2 endpoints), hold -0.022 ns (8), two nets over 300 fF, `axi_clk` root fanout 16, a stale pending row; mutants and levels open | flat timing (setup -0.126 ns), clock tree (AXI pair 0.517 ns apart) and idle power (16.26%) fail; the six others pass |
-| make-signoff-1 | FAIL: hold -0.024 ns on two bank data pins; stale pending rows | FAIL: setup -0.639 ns (3 endpoints), hold -0.023 ns (8), one clock pin at 153 ps slew, 5 nets over 300 fF, `axi_clk` root fanout 16, levels; mutants open | flat timing (setup -0.639 ns), clock tree (AXI pair 0.482 ns apart) and idle power (16.26%) fail; EM, IR split, outline, scan shift, four-state and reference pass |
 
 ## RTL freeze
 
@@ -56,42 +68,42 @@ failing test, named in its commit. Both are in the top level only.
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
-made it. The quad's come from make-signoff-3. The block's and the own
-checks' come from earlier runs on the frozen RTL, before the two RTL changes
-and the block flow's closure work, because the present block has not reached
-sign-off. Timing is at the slow corner (1.08 V, 125 C) for setup and at the
-fast corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
+made it. All come from make-signoff-4 (commit 3d30e46), the one `make
+signoff` run in one piece on the present RTL, unless a row says otherwise.
+Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
 specification's uncertainty, on sign-off's own extraction.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-3, 87632a1 | met |
-| core clock, block | 103 MHz, setup and hold at every corner | setup -0.035 ns (one endpoint), hold -0.068 ns (seven endpoints at the packet buffers' data pins), by the quads' views | qam_bank-final-1, 4a8bb4a | open |
-| flat timing, both levels | setup and hold in both modes, slow and fast | the block's own misses and no others: setup -0.035 ns (one endpoint), hold -0.068 ns (seven endpoints); the quads' paths hold | qam_bank-final-1, 4a8bb4a | open |
-| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.458 ns, insertion 3.33 to 3.79 ns (16,706 sinks, slow); quad pins at 1.12 to 1.16 ns (budget 1.8), at most 2.63 ns inside a quad (budget 3.0) | qam_bank-final-1, 4a8bb4a | met |
-| AXI and core trees | within 0.3 ns at the AXI front end | 0.15 to 0.25 ns at every corner | qam_bank-final-1, 4a8bb4a | met |
-| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL and on every netlist the reference check ran | qam_bank-final-1, 4a8bb4a | met |
-| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | qam_bank-final-1, 4a8bb4a | met on RTL and gates |
-| bit-exact streams | equal to the reference model and across netlists | every valid sample checked against the model; the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist | qam_bank-final-1, 4a8bb4a | met |
-| idle power | at most 15% of full 256-QAM load, standard cells | 16.25% (29.57 against 181.98 mW) on the frozen RTL; with the new clock gates 8.51% on the top's synthesis netlist (an estimate without wires or clock tree) | qam_bank-final-1, 4a8bb4a; synthesis of 2307ffd | open |
-| full-load power | none | block 202.6 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | qam_quad-final-2, qam_bank-final-1 | |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.081%, top 0.073%, 0.148% for a quad under the top | qam_quad-final-2, qam_bank-final-1 | met |
-| DC electromigration | no grid segment over the technology's limit | worst segment at 0.238 of its limit (both levels, typical currents) | qam_bank-final-1, 4a8bb4a | met |
-| quad utilization | 52% | 51.85% routed, 50.5% placed | qam_quad-final-2, 6caef2b | met |
-| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, spine 840.96 um, channel 39.90 um, checked against the layout | qam_bank-final-1, 4a8bb4a | met |
-| quad size | about 17,000 cells | 24,413 synthesized, 22,153 logic cells, 28,892 routed | qam_quad-final-2, 6caef2b | over plan |
-| top size | about 12,000 cells | 22,846 synthesized, 21,122 logic cells, 29,735 routed (quads as macros) | qam_bank-final-1, 4a8bb4a | over plan |
-| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | qam_bank-final-1, 4a8bb4a | met |
-| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | qam_bank-final-1, 4a8bb4a | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad passes (make-signoff-3); block 25 of 30 with the present bench and RTL, the five survivors argued in `signoff/pending` | make-signoff-3; development run on 1d077b2 | block open |
-| coverage | 90% of lines and branches | quad 100% and 99.6%; block passed; run in CI | qam_quad-final-2, qam_bank-final-1 | met |
-| DRC, LVS, routing, antennas | clean, no waiver | quad passes (make-signoff-3); block passed in qam_bank-final-1 on the frozen RTL | make-signoff-3; qam_bank-final-1 | quad met |
-| electrical | Liberty and SDC limits | quad passes (make-signoff-3); block: one output at 319 fF (limit 300), 16 sinks on the `axi_clk` root (limit 8) | make-signoff-3; qam_bank-final-1 | block open |
-| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks pass; block: no sign-off run of the present design (make-signoff-3 stopped in its route ECO) | make-signoff-3, 87632a1 | quad signed off, block not |
+| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-4, 3d30e46 | met |
+| core clock, block | 103 MHz, setup and hold at every corner | setup +0.156 ns; hold -0.067 ns at three scan inputs fed from register file flops (-0.020 ns typical), by the quads' views | make-signoff-4, 3d30e46 | open |
+| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.156 ns, hold -0.067 ns (the block's own miss); slow-corner hold +0.004 ns | make-signoff-4, 3d30e46 | open |
+| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 1.29 ns at the slow corner (0.79 typical, 0.53 fast), insertion 3.65 to 4.95 ns (16,710 sinks); quad pins at 1.38 to 1.46 ns (budget 1.8), 2.27 to 2.47 ns inside a quad (budget 3.0); the top's own sinks span 3.90 to 4.95 ns | make-signoff-4, 3d30e46 | skew open, insertion met |
+| AXI and core trees | within 0.3 ns at the AXI front end | 0.02 to 0.11 ns at the slow corner, within 0.03 ns at the others | make-signoff-4, 3d30e46 | met |
+| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | make-signoff-4, 3d30e46 | met |
+| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | make-signoff-4, 3d30e46 | met on RTL and gates |
+| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | make-signoff-4, 3d30e46 | met |
+| idle power | at most 15% of full 256-QAM load, standard cells | 10.87%: 18.16 against 167.14 mW of standard cells at the typical corner, with the new clock gates (clock group 9.50 mW idle) | make-signoff-4, 3d30e46 | met |
+| full-load power | none | block 187.6 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | make-signoff-4, 3d30e46 | |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.049%, 0.125% for a quad under the top | make-signoff-4, 3d30e46 | met |
+| DC electromigration | no grid segment over the technology's limit | worst segment at 0.174 of its limit (typical currents) | make-signoff-4, 3d30e46 | met |
+| quad utilization | 52% | 51.85% routed, 50.5% placed | qam_quad-final-2, 6caef2b (the quad flow has not changed its placement since) | met |
+| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | make-signoff-4, 3d30e46 | met |
+| quad size | about 17,000 cells | 24,413 synthesized | make-signoff-4, 3d30e46 | over plan |
+| top size | about 12,000 cells | 22,849 synthesized (quads as black boxes) | make-signoff-4, 3d30e46 | over plan |
+| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | make-signoff-4, 3d30e46 | met |
+| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | make-signoff-4, 3d30e46 | met |
+| mutants | 26 of 30 and 14 of 20 caught | quad passes; block 25 of 30 (control group passes), the five survivors argued in `signoff/pending` | make-signoff-4, 3d30e46 | block open |
+| coverage | 90% of lines and branches | both levels pass | make-signoff-4, 3d30e46 | met |
+| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | make-signoff-4, 3d30e46 | met |
+| electrical | Liberty and SDC limits | both levels pass; the block's check fails only on its stale pending row | make-signoff-4, 3d30e46 | met |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks; block FAIL: slack and mutants open, clock slew, and two stale pending rows | make-signoff-4, 3d30e46 | quad signed off, block not |
 
 Open items stand in `signoff/pending`, each with its figure. The plan's
-`core_clk` trunk on TopMetal1 is not built: the tree comes from the flow's
-tree builder (Block floorplan, section Clock tree).
+`core_clk` trunk on TopMetal1 is built in buffered form: each quad clock pin
+has a branch of three buf_16 stages of its own from the tree's root, drawn
+round the packet buffers (Block floorplan, section Clock tree).
 
 ## Layout of the repository
 
@@ -136,7 +148,7 @@ block with the quad's GDS merged in, and the sky130 reference), runs
 `qam_bank`, runs the own
 checks on the result and prints a summary whose exit status is 0 only if
 both verdicts are PASS or OPEN and every failing own check has its row in
-`signoff/pending`. It takes about four hours with six flow
+`signoff/pending`. It takes about three hours (make-signoff-4) with six flow
 threads and four sign-off cores. Other targets:
 
 | target | what it does |
