@@ -2,12 +2,14 @@
 
 # Sign-off names the mode. The flow reads this file with no mode set and then
 # leaves the test controls free, so that shift paths get hold repair in the
-# same run as the functional ones.
+# same run as the functional ones. Mode views is the flow's reading with the
+# test controls' own paths kept, for the block's timing models, which the
+# views' comparison times against the routed block with the controls free.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow views}} {
   error "qam_bank.sdc: unknown mode $mode"
 }
 

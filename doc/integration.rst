@@ -11,14 +11,14 @@ place, supply, clock and time the block. The behaviour at the ports is in
 the interface description (Interface of the modulator bank).
 
 The block is not signed off. Every figure below names the run that produced
-it. make-signoff-2 is the last run of ``make signoff`` that went through both
-levels and the project's own checks (records in ``runs/``), on the frozen
-RTL. The views and the model comparison come from ``make views`` on that
-run's routed databases. Since then the quad has passed sign-off in
-make-signoff-3, and the top's RTL and flow have changed (clock gates, the TS
-flush handshake, the block's clock tree and route ECO), but the present
-block has not been routed to the end. Its figures will come from the next
-``make signoff``.
+it. make-signoff-4 is the last run of ``make signoff`` (commit 3d30e46,
+records in ``runs/``): it went through both levels and the project's own
+checks in one piece, on the present RTL. The quad passes sign-off there; the
+block misses hold by 0.067 ns at three scan inputs, the slew limit at one
+register clock pin, the mutant bar and the flat skew limit (section Open
+items). Figures that still come from make-signoff-2, on the frozen RTL
+before the top's clock gates and the block flow's closure work, say so; the
+views and the model comparison are among them.
 
 Outline and layers
 ------------------
@@ -147,7 +147,7 @@ register file are timed as ordinary paths. The block builds its ``axi_clk``
 tree to the ``core_clk`` arrival at the AXI front end, and any skew between
 the two pins adds to the offset in the last row below.
 
-Insertion delays from the pin, from make-signoff-2 at each corner:
+Insertion delays from the pin, from make-signoff-4 at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -156,37 +156,38 @@ Insertion delays from the pin, from make-signoff-2 at each corner:
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - ``core_clk``, all 16,706 sinks of the flat block, least to most
-     - 3.30 to 3.84
-     - 2.13 to 2.50
-     - 1.49 to 1.76
+   * - ``core_clk``, all 16,710 sinks of the flat block, least to most
+     - 3.65 to 4.95
+     - 2.35 to 3.14
+     - 1.60 to 2.12
    * - ``core_clk``, mean over the flat block
-     - 3.59
-     - 2.33
-     - 1.60
+     - 3.99
+     - 2.57
+     - 1.75
    * - ``core_clk``, skew over the flat block (limit 0.8)
+     - 1.29
+     - 0.79
      - 0.53
-     - 0.36
-     - 0.27
-   * - ``axi_clk``, mean over the top's registers
-     - 3.16
-     - 1.98
-     - 1.32
-   * - ``ts_clk``, mean over the top's registers
-     - 1.31
-     - 0.84
-     - 0.58
+   * - ``axi_clk``, mean over the top's port registers
+     - 3.91
+     - 2.48
+     - 1.68
+   * - ``ts_clk``, mean over the top's port registers
+     - 1.86
+     - 1.15
+     - 0.75
    * - ``axi_clk`` against ``core_clk`` at the transfer registers, worst
        pair (limit 0.3)
-     - 0.52
-     - 0.42
-     - 0.38
+     - 0.11
+     - 0.03
+     - 0.02
 
-The ``core_clk`` rows come from the project's clock tree check on the flat
-block (both levels' netlists and sign-off parasitics). The ``axi_clk`` and
-``ts_clk`` rows are the sign-off figures of the top, which count its own
-registers only. The limit of 5.1 ns on insertion holds at every corner.
-The AXI offset misses its limit and is an open item. The Liberty models
+The ``core_clk`` rows and the transfer pairs come from the project's clock
+tree check on the flat block (both levels' netlists and sign-off
+parasitics). The ``axi_clk`` and ``ts_clk`` rows are the sign-off figures of
+the top at its port registers. The limit of 5.1 ns on insertion holds at
+every corner; the skew at the slow corner misses its limit and is an open
+item. The Liberty models
 already contain these delays in their arcs, so the chip adds none of its
 own for the block.
 
@@ -531,37 +532,32 @@ design:
 Open items
 ----------
 
-These misses stand in ``signoff/pending``, each with its figure from
-make-signoff-2. They are the next work on the block and are listed here
-because several of them touch the chip.
+These misses stand in the project's list of open items, each with its
+figure from make-signoff-4. They are the next work on the block and are
+listed here because several of them touch the chip.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - miss
-   * - quad hold
-     - Hold misses by 0.030 ns at the fast corner on two bank data pins
-       after the route ECO's second route. The flow now repairs hold once
-       more after that route, and qam_quad-final-3 will show the result.
-   * - block setup and hold
-     - Setup misses by 0.126 ns on two paths from the TS FIFO words to the
-       packet writer, and hold by 0.022 ns on eight packet buffer data pins
-       at the fast corner.
-   * - block electrical
-     - Two register file nets are over 300 fF at the slow corner (worst
-       350.5 fF), and the ``axi_clk`` root drives 16 sinks against a fanout
-       limit of 8.
-   * - levels
-     - The block's level check needs the quad's own sign-off to pass.
+   * - block hold
+     - Hold misses by 0.067 ns at the fast corner (0.020 ns typical) at three
+       scan inputs fed straight from register file flops. The flow at the
+       present commit repairs hold in a pass of its own on routed wires; in
+       development that gave +0.058 ns, with setup at -0.021 ns on two TS
+       FIFO to packet writer endpoints. Setup passes at +0.156 ns in
+       make-signoff-4.
+   * - block clock slew
+     - One register clock pin at 168.6 ps against 150 ps at the typical
+       corner, on a long tree net. The flow at the present commit gives
+       such registers a buffer of their own, which passed in development.
    * - block mutants
-     - 23 of 30 mutants are caught (76.7% against a bar of 85%).
+     - 25 of 30 mutants are caught (83.3% against a bar of 85%); the five
+       survivors are argued in the open items.
    * - flat timing
-     - The flat block shows the top's own setup and hold misses above and
-       no others.
-   * - idle power
-     - Idle standard-cell power is 16.26% of the 256-QAM load power against
-       a limit of 15%.
+     - The flat block shows the block's own hold miss above and no other.
    * - clock tree
-     - One AXI transfer pair is 0.517 ns apart at the slow corner against
-       0.3 ns. Flat skew and insertion pass.
+     - The flat ``core_clk`` skew is 1.29 ns at the slow corner against
+       0.8 ns, inside the top's own tree: the gated event counters arrive
+       last and the register file first. Insertion and the AXI balance pass.

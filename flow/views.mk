@@ -187,7 +187,7 @@ views-qam_bank:
 	! grep -q 'set_driving_cell' $(VIEWS_OUT)/qam_bank/model.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  $(VIEWS_SESSION) $(VIEWS_OUT)/qam_bank/logs/model_$$corner.log build \
-	    $(call views_env,qam_bank) VIEWS_CORNERS=$$corner VIEWS_ODB=$(VIEWS_BANK_RESULTS)/6_final.odb \
+	    $(call views_env,qam_bank) SIGNOFF_MODE=views VIEWS_CORNERS=$$corner VIEWS_ODB=$(VIEWS_BANK_RESULTS)/6_final.odb \
 	    $(call views_spef_env,qam_bank,$(VIEWS_OUT)/qam_bank) VIEWS_SDC=$(VIEWS_OUT)/qam_bank/model.sdc \
 	    VIEWS_LIB=$(VIEWS_OUT)/qam_bank/model_$$corner.lib \
 	    $$([ $$corner = typ ] && echo VIEWS_LEF=$(VIEWS_OUT)/qam_bank/qam_bank.lef) \

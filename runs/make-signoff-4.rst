@@ -141,3 +141,22 @@ later. Idle power passes with the new clock gates (make-signoff-2: 16.26%).
 The run took three hours: the quad to its views in 45 minutes, the block
 to GDS by 23:56, the block's sign-off by 00:44 (45 minutes, with gate-level simulation and DRC the longest), and
 the own checks by 01:09.
+
+Hand-off views
+--------------
+
+``make views`` ran afterwards in the same clone, on this run's routed
+databases. The quad's views were built, read back by their consumers
+without a warning, and compared with the routed quad at its ports: the
+largest differences are 0.19 ns at the slow corner (the model's
+clock-to-output faster, at ``sts_live[2]``) and 0.085 ns at the fast corner,
+the quad's views being written on nominal parasitics. The block's
+comparison then failed: its timing model was written on the flow's reading
+of the SDC, which since 158bbe8 leaves out the test controls' own paths, so
+``scan_en`` and ``test_mode`` had arcs on the routed side only. The block SDC
+now has a mode ``views`` (the flow's reading with those paths kept), which
+the block's model sessions use. ``make views-qam_bank`` with that change,
+again on this run's databases, built and read back every view and compared
+them: every port agrees within 0.05 ns at every corner except
+``test_mode``, whose model is pessimistic by up to 2.44 ns in setup and
+0.48 ns in hold at the slow corner.
