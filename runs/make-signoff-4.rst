@@ -158,5 +158,7 @@ now has a mode ``views`` (the flow's reading with those paths kept), which
 the block's model sessions use. ``make views-qam_bank`` with that change,
 again on this run's databases, built and read back every view and compared
 them: every port agrees within 0.05 ns at every corner except
-``test_mode``, whose model is pessimistic by up to 2.44 ns in setup and
-0.48 ns in hold at the slow corner.
+``test_mode`` and ``core_rst_n``, whose model is pessimistic in setup by up
+to 2.44 ns at the slow corner (``test_mode`` also by 0.48 ns in hold). Both
+reach the quads' ``rst_n`` through the reset synchronizer's test bypass;
+why the model's arcs differ there has not been read.
