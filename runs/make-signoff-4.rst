@@ -33,8 +33,8 @@ Tree step (placement estimates):
 
 Global route: the non-default rule came off 179 tree nets, the rerouting
 ended after 11 rounds with no overflow and 3,341,944 um of wire. First
-detailed route: 24 minutes, zero violations. Route ECO (in the first
-route's session, as at 3d30e46):
+detailed route: 24 minutes, zero violations. Route ECO (one pass, in a
+session of its own on the first route's database, as at 3d30e46):
 
 .. code-block:: text
 
