@@ -231,6 +231,7 @@ proc add_axi_delay {} {
   return [$block findInst [get_full_name $cell]]
 }
 
+# A buffer taken out of the tree: its loads go back to its input net
 proc remove_axi_delay {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
@@ -823,4 +824,204 @@ proc isolate_register_sinks {span} {
     incr isolated
   }
   puts "clock: $isolated long tree nets with registers split"
+}
+
+# Skew trim on the extracted tree (route ECO, first pass)
+#
+# In make-signoff-4 the flat core_clk skew was 1.29 ns at the slow corner
+# against 0.8 ns. Read on the extracted wires, the sixteen event counter
+# branches arrived 0.25 to 0.5 ns after the median of the top's sinks and
+# four CHAN_CFG branches 0.15 ns after it: lift_gated_branches had placed
+# them on placement estimates, and routed they came out later. The quads'
+# clock pins, at 1.38 to 1.46 ns, put the quads' registers 0.2 ns ahead of
+# the top's earliest ones. Here the arrivals are read on the first route's
+# extraction at the slow corner, as the flat check reads them.
+
+# Late arrival of core_clk at one pin at the slow corner, or "" where the
+# clock does not reach it. The timer's paths must be up to date.
+proc slow_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk slow]} {
+    return ""
+  }
+  return [dict get $arrivals core_clk slow]
+}
+
+# Median slow arrival of the top's own register clock pins
+proc top_median_arrival {} {
+  set top {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set name [get_full_name $pin]
+    if {[string match u_quad* $name] || [string match u_pbuf* $name]} {
+      continue
+    }
+    lappend top [dict get $corners slow]
+  }
+  set sorted [lsort -real $top]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Nets of the ungated core_clk tree: from the port through buffers and
+# delay cells, stopping at clock gates, inverters, registers and macros
+proc free_tree_nets {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm core_clk]
+  set nets [list [$port getNet]]
+  set found [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Each clock gate whose sinks arrive on average more than the tolerance
+# after the top's median, or more than early (seconds) before it, has its
+# clock input moved to the net of the ungated core_clk tree whose driver's
+# arrival takes off the offset most nearly, going no more than 0.1 ns past
+# it: the gate's own ancestors, or any other net of the free tree, since
+# every one carries the same clock.
+# Nets at the fanout limit of 8 are passed over. The new wire to the gate
+# is not in the extraction, so only drivers within 200 um of the gate count.
+proc trim_gated_branches {tolerance early} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set median [top_median_arrival]
+  # Free tree nets with room, their driver's place and arrival
+  set candidates {}
+  foreach net [free_tree_nets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [net_loads $net] >= 8} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      continue
+    }
+    set output [slow_arrival "[$driver getName]/X"]
+    if {$output eq ""} {
+      continue
+    }
+    lassign [[$driver findITerm X] getAvgXY] found x y
+    lappend candidates [list $net $x $y $output]
+  }
+  set moves {}
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set times {}
+    foreach sink [branch_sinks $gate] {
+      set time [slow_arrival $sink]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $median}]
+    if {$late < $tolerance && $late > -$early} {
+      continue
+    }
+    set at [slow_arrival "[$gate getName]/CLK"]
+    set own [[$gate findITerm CLK] getNet]
+    lassign [[$gate findITerm CLK] getAvgXY] found gx gy
+    set best ""
+    set best_error [expr {abs($late)}]
+    set best_gain 0
+    foreach candidate $candidates {
+      lassign $candidate net x y output
+      if {[$net getName] eq [$own getName]} {
+        continue
+      }
+      if {(abs($x - $gx) + abs($y - $gy)) / double($dbu) > 200} {
+        continue
+      }
+      set gain [expr {$at - $output}]
+      if {$gain * $late <= 0 || abs($gain) > abs($late) + 0.1e-9} {
+        continue
+      }
+      if {abs($late - $gain) < $best_error} {
+        set best $net
+        set best_error [expr {abs($late - $gain)}]
+        set best_gain $gain
+      }
+    }
+    if {$best ne ""} {
+      lappend moves [list $gate $best $late $best_gain]
+    } else {
+      puts [format "clock: %s %.3f ns off the median, no free tree net within reach" \
+        [$gate getName] [expr {$late * 1e9}]]
+    }
+  }
+  foreach move $moves {
+    lassign $move gate parent late gain
+    set pin "[get_full_name [sta::find_instance [$gate getName]]]/CLK"
+    disconnect_pin [[[$gate findITerm CLK] getNet] getName] $pin
+    connect_pin [$parent getName] $pin
+    puts [format "clock: %s %.3f ns off the median of %.3f ns, clock taken from %s (arrival %.3f ns earlier)" \
+      [$gate getName] [expr {$late * 1e9}] [expr {$median * 1e9}] [$parent getName] [expr {$gain * 1e9}]]
+  }
+  puts "clock: [llength $moves] gated branches trimmed on the extracted tree"
+}
+
+# Buffers ahead of each quad's clock pin, beside it in the channel, while
+# the pin stays at or before the goal (seconds, slow corner, without the
+# derates). The goal sits under the quad's budget of 1.8 ns to the pin
+# with the late derate of 5%.
+proc delay_quad_pins {goal} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach quad [$block getInsts] {
+    if {[[$quad getMaster] getName] ne "qam_quad"} {
+      continue
+    }
+    set name [$quad getName]
+    set pin "$name/core_clk"
+    lassign [[$quad findITerm core_clk] getAvgXY] found px py
+    set location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    set before [quad_arrival $quad slow]
+    set arrival $before
+    set added 0
+    while {$added < 8 && $arrival < $goal} {
+      set net [[$quad findITerm core_clk] getNet]
+      set cell [insert_buffer -net [$net getName] -load_pins [get_pins $pin] \
+        -buffer_cell sg13g2_buf_8 -location $location \
+        -buffer_name ${name}_clk_trim_$added -net_name ${name}_clk_trim_$added]
+      mark_clock_nets $cell
+      set trial [quad_arrival $quad slow]
+      if {$trial > $goal} {
+        remove_axi_delay [$block findInst [get_full_name $cell]]
+        break
+      }
+      set arrival $trial
+      incr added
+    }
+    puts [format "clock: %s pin from %.3f to %.3f ns with %d buffers (goal %.3f ns)" $name \
+      [expr {$before * 1e9}] [expr {$arrival * 1e9}] $added [expr {$goal * 1e9}]]
+  }
 }

@@ -92,6 +92,11 @@ export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.04
+# The route ECO's skew trim takes each quad's clock pin as late as this at
+# the slow corner on the extracted wires (seconds, before the 5% late
+# derate), so that the quads' registers fall inside the top's spread: 1.785
+# ns with the derate, under the quad's budget of 1.8 ns to its pin.
+export BANK_QUAD_PIN_GOAL = 1.70e-9
 
 # Routing
 # The repair on global route guides is left out. The route ECO repairs

@@ -91,6 +91,12 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 if {$pass eq "setup"} {
+  # Flat skew on the extracted tree (flow/qam_bank/clock_tree.tcl): gated
+  # branches more than 0.05 ns late or 0.15 ns early onto other nets of the
+  # free tree, and the quads' pins later within their budget
+  trim_gated_branches 0.05e-9 0.15e-9
+  delay_quad_pins $::env(BANK_QUAD_PIN_GOAL)
+  clock_report trimmed
   tune_axi_delay
   report_transfer tuned
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
