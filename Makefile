@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model-test coeffs vectors bench mutants coverage early place signoff signoff-quad own-checks clean
+.PHONY: all ci test model-test coeffs vectors bench mutants coverage early place signoff signoff-quad own-checks synth-area clean
 
 all: quad-place bank-place
 
@@ -75,6 +75,21 @@ signoff-quad:
 	-$(SIGNOFF) run signoff/qam_quad.toml -j $(JOBS) --record --out $(QUAD_RUN)
 
 own-checks: $(OWN_CHECKS)
+
+# Synthesized cells and area by kind on both kits, for the port record, from
+# the syntheses that make signoff ran (both levels and the reference)
+PDK_ROOT ?= /opt/pdk
+IHP_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SKY130_LIB = $(PDK_ROOT)/sky130A/libs.ref
+synth-area:
+	$(PYTHON) scripts/synth_area.py \
+	  --ihp-top build/qam_bank/reports/ihp-sg13g2/qam_bank/base/synth_stat.txt \
+	  --ihp-quad build/qam_quad/reports/ihp-sg13g2/qam_quad/base/synth_stat.txt \
+	  --reference $(REFERENCE_WORK)/stat.txt \
+	  --liberty $(IHP_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --liberty $(IHP_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+	  --liberty $(SKY130_LIB)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --liberty $(SKY130_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # What CI runs on every landing
 ci: model-test bench mutants coverage early

@@ -489,6 +489,22 @@ therefore ends with a repair on the routed block's own parasitics
    less, and read from a SPEF of its own. On nominal capacitance alone the
    ECO had passed a setup path that sign-off read at -0.21 ns (run
    bank-eco-1). The constraints are read with the tree built.
+#. The ``core_clk`` tree is trimmed on the extracted wires at the slow
+   corner, for the flat skew limit of 0.8 ns. Routed, the event counter
+   branches of make-signoff-4 arrived 0.2 to 0.5 ns after the median of the
+   top's registers, and the quads' registers, with the quad pins at 1.38 to
+   1.46 ns, before the top's earliest. Every clock gate whose registers
+   arrive on average more than 0.05 ns after that median, or more than
+   0.15 ns before it, has its clock input moved to another net of the
+   ungated tree (any net there carries the same clock): the one whose
+   driver's arrival takes off the offset most nearly, going no more than
+   0.1 ns past it, with room under the fanout limit and its driver within
+   200 um of the gate. Then buf_8 cells go in beside each quad pin, one at
+   a time, while the pin stays at or before 1.70 ns (1.785 ns with the 5%
+   late derate, under the pin budget of 1.8 ns). On the first route of the
+   development block this moved 23 gates and put three buffers ahead of
+   each quad pin, and took the top's registers from 3.70 to 4.75 ns down
+   to 3.70 to 4.39 ns in the flow's reading without the derate.
 #. The ``axi_clk`` delay is set on the extracted wires. Each step takes
    whichever move lowers the worst offset between an AXI register and its
    ``core_clk`` partner over both corners more: a dlygate4sd2 added next
