@@ -11,14 +11,13 @@ place, supply, clock and time the block. The behaviour at the ports is in
 the interface description (Interface of the modulator bank).
 
 The block is not signed off. Every figure below names the run that produced
-it. make-signoff-4 is the last run of ``make signoff`` (commit 3d30e46,
-records in ``runs/``): it went through both levels and the project's own
-checks in one piece, on the present RTL. The quad passes sign-off there; the
-block misses hold by 0.067 ns at three scan inputs, the slew limit at one
-register clock pin, the mutant bar and the flat skew limit (section Open
-items). Figures that still come from make-signoff-2, on the frozen RTL
-before the top's clock gates and the block flow's closure work, say so; the
-views and the model comparison are among them.
+it. make-signoff-5 is the last run of ``make signoff`` (commit d3ebd61,
+release 1.0, records in ``runs/``): it went through both levels and the
+project's own checks in one piece, on the present RTL, and the views of
+this page were built from its routed databases. The quad passes sign-off
+there; the block misses setup by 0.007 ns at one endpoint, the mutant bar
+and the flat skew limit (section Open items). Figures that still come from
+an earlier run say so.
 
 Outline and layers
 ------------------
@@ -99,21 +98,21 @@ it no figure.
      - sum (limit 3%)
    * - ``VDD``
      - 0.078%
-     - 0.074%
-     - 0.151%
+     - 0.045%
+     - 0.123%
    * - ``VSS``
      - 0.076%
-     - 0.076%
-     - 0.152%
+     - 0.050%
+     - 0.126%
 
-These are make-signoff-2's figures (the project's IR split check on the
+These are make-signoff-5's figures (the project's IR split check on the
 sign-off IR runs of both levels), at the typical corner and the workload
 power. The sign-off IR run feeds each net over the whole length of its
 TopMetal2 pins, so it counts no drop along the straps themselves. Fed from
 the west and east edges alone, a strap of 11.7 ohm (0.0145 ohm per square
-over 4,826.88 um at 6 um) that carries one 63rd of the block's 202.5 mW
-(make-signoff-2, typical corner, 2.68 mA at 1.2 V) drops ``I x R / 8`` =
-3.9 mV, 0.33%, in its middle. That is an estimate with the current spread
+over 4,826.88 um at 6 um) that carries one 63rd of the block's 187.9 mW
+(make-signoff-5, typical corner, 2.49 mA at 1.2 V) drops ``I x R / 8`` =
+3.6 mV, 0.30%, in its middle. That is an estimate with the current spread
 evenly along the strap, and it stays within the top level's 1.0%.
 
 Clocks
@@ -147,7 +146,7 @@ register file are timed as ordinary paths. The block builds its ``axi_clk``
 tree to the ``core_clk`` arrival at the AXI front end, and any skew between
 the two pins adds to the offset in the last row below.
 
-Insertion delays from the pin, from make-signoff-4 at each corner:
+Insertion delays from the pin, from make-signoff-5 at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -157,28 +156,28 @@ Insertion delays from the pin, from make-signoff-4 at each corner:
      - typical (ns)
      - fast (ns)
    * - ``core_clk``, all 16,710 sinks of the flat block, least to most
-     - 3.65 to 4.95
-     - 2.35 to 3.14
-     - 1.60 to 2.12
+     - 3.89 to 4.77
+     - 2.43 to 3.03
+     - 1.65 to 2.06
    * - ``core_clk``, mean over the flat block
-     - 3.99
-     - 2.57
-     - 1.75
+     - 4.24
+     - 2.73
+     - 1.86
    * - ``core_clk``, skew over the flat block (limit 0.8)
-     - 1.29
-     - 0.79
-     - 0.53
+     - 0.88
+     - 0.60
+     - 0.41
    * - ``axi_clk``, mean over the top's port registers
-     - 3.91
-     - 2.48
+     - 3.92
+     - 2.49
      - 1.68
    * - ``ts_clk``, mean over the top's port registers
-     - 1.86
-     - 1.15
-     - 0.75
+     - 1.89
+     - 1.17
+     - 0.76
    * - ``axi_clk`` against ``core_clk`` at the transfer registers, worst
        pair (limit 0.3)
-     - 0.11
+     - 0.10
      - 0.03
      - 0.02
 
@@ -397,7 +396,7 @@ report is ``build/views/qam_bank_timing_model.txt`` and
 the model asks more, or answers later, than the routed level.
 
 The figures below come from ``make views`` on the routed databases of
-make-signoff-2. Each cell gives the largest difference over all ports, in
+make-signoff-5. Each cell gives the largest difference over all ports, in
 ns, and the port that shows it.
 
 .. list-table:: ``qam_bank``, block model against the routed block with the quads as their models
@@ -408,25 +407,29 @@ ns, and the port that shows it.
      - typical
      - fast
    * - setup at inputs
-     - +0.729 (``core_rst_n``)
-     - +0.610 (``core_rst_n``)
-     - +0.503 (``core_rst_n``)
+     - +2.103 (``test_mode``; ``core_rst_n`` +2.098)
+     - +1.309 (``test_mode``)
+     - +0.869 (``test_mode``)
    * - setup at inputs, other than ``core_rst_n`` and ``test_mode``
-     - +0.069 (``ts_data[20]``)
-     - +0.027 (``ts_data[20]``)
-     - +0.008 (``ts_data[20]``)
+     - +0.056 (``ts_data[28]``)
+     - +0.021 (``scan_in[12]``)
+     - -0.009 (``ts_chan[1]``)
    * - hold at inputs
-     - -0.070 (``ts_data[13]``)
-     - -0.028 (``ts_data[4]``)
-     - -0.008 (``scan_in[12]``)
+     - +0.726 (``test_mode``)
+     - +0.346 (``test_mode``)
+     - +0.176 (``test_mode``)
+   * - hold at inputs, other than ``test_mode``
+     - -0.055 (``ts_data[20]``)
+     - -0.023 (``scan_en``)
+     - +0.008 (``ts_chan[1]``)
    * - clock to output, latest
-     - +0.077 (``axi_rdata[18]``)
-     - +0.052 (``axi_rdata[18]``)
-     - +0.036 (``axi_rdata[18]``)
+     - +0.027 (``axi_rdata[16]``)
+     - +0.020 (``axi_rdata[16]``)
+     - +0.023 (``ts_ready``)
    * - clock to output, earliest
-     - +0.067 (``axi_rdata[18]``)
-     - +0.045 (``axi_rdata[6]``)
-     - +0.032 (``axi_rdata[18]``)
+     - -0.029 (``scan_out[3]``)
+     - +0.017 (``axi_rdata[16]``)
+     - +0.021 (``ts_ready``)
 
 .. list-table:: ``qam_quad``, quad model against the routed quad
    :header-rows: 1
@@ -436,11 +439,11 @@ ns, and the port that shows it.
      - typical
      - fast
    * - setup at inputs
-     - -0.175 (``scan_en``)
+     - -0.170 (``scan_en``)
      - +0.015 (``cfg_depth[0]``)
-     - +0.086 (``rst_n``)
+     - +0.085 (``rst_n``)
    * - hold at inputs
-     - -0.089 (``scan_in[0]``)
+     - -0.090 (``scan_in[0]``)
      - -0.017 (``sym_data[3]``)
      - -0.042 (``scan_en``)
    * - clock to output, latest
@@ -448,9 +451,9 @@ ns, and the port that shows it.
      - -0.026 (``smp_i[14]``)
      - +0.047 (``sts_live[2]``)
    * - clock to output, earliest
-     - -0.169 (``sts_live[2]``)
+     - -0.170 (``sts_live[2]``)
      - -0.026 (``smp_i[14]``)
-     - +0.039 (``scan_out[3]``)
+     - +0.040 (``scan_out[3]``)
 
 A few of the block's arcs at the slow corner, routed and modelled:
 
@@ -463,51 +466,58 @@ A few of the block's arcs at the slow corner, routed and modelled:
      - model (ns)
    * - ``smp0_req``
      - setup
-     - -1.111
-     - -1.072
+     - -1.869
+     - -1.833
    * - ``smp0_valid``
      - clock to output, latest
-     - 5.270
-     - 5.303
+     - 5.702
+     - 5.692
    * - ``axi_wdata[0]``
      - setup
-     - -0.743
-     - -0.745
+     - -2.147
+     - -2.143
    * - ``axi_rdata[0]``
      - clock to output, latest
-     - 5.678
-     - 5.751
+     - 5.935
+     - 5.959
    * - ``ts_data[0]``
      - setup
-     - 1.520
-     - 1.584
+     - 0.270
+     - 0.317
    * - ``ts_ready``
      - clock to output, latest
-     - 2.918
-     - 2.926
+     - 3.032
+     - 3.008
+   * - ``core_rst_n``
+     - setup
+     - 0.189
+     - 2.287
 
-The block's model follows the routed block within 0.08 ns on every output
-and every hold check. On setup it is never more than 0.004 ns optimistic,
-and its setup at
-``core_rst_n`` and ``test_mode`` is 0.5 to 0.73 ns longer than the routed
-block's, which costs margin but hides no miss. Its earliest clock to output
-is up to 0.067 ns late at the slow corner and 0.032 ns late at the fast
-corner, and a hold check at the chip's receiving register is that much
-optimistic. The quad's model is close at the typical corner, where its
+The block's model follows the routed block within 0.03 ns on every output,
+within 0.06 ns on every other input, and is optimistic on no setup check by
+more than 0.009 ns. Its setup and hold at ``test_mode``, and its setup at
+``core_rst_n``, are up to 2.1 ns longer than the routed block's at the slow
+corner; both reach the quads' ``rst_n`` through the reset synchronizer's
+test bypass, and why the model's arcs differ there has not been read. This
+costs margin at those two pins and hides no miss. Its earliest clock to
+output is up to 0.029 ns early at the slow corner and 0.021 ns late at the
+fast corner, and a hold check at the chip's receiving register is that much
+optimistic at the fast corner. The quad's model is close at the typical corner, where its
 parasitics are those of the routed quad, and optimistic at the slow corner
-by up to 0.19 ns on clock to output and 0.175 ns on setup, because it was
+by up to 0.19 ns on clock to output and 0.170 ns on setup, because it was
 written on the nominal parasitics. At the fast corner it asks up to
-0.042 ns too little hold and answers up to 0.039 ns late. The rerouted quad
+0.042 ns too little hold and answers up to 0.040 ns late. The rerouted quad
 that qam_quad-final-3 signs off, with the views that quad-views wrote from
 it, gives the same figures within 0.005 ns. The block's
 figures do not contain this error, since both sides of the block's
 comparison see the quads through the same models.
 
-We tried to time the block flat for this comparison, with each quad's
-netlist linked below it and the quad's SPEF read with ``read_spef -path``.
-OpenSTA annotated none of the quads' nets that way, so the block is timed
-with the quads as their models, and a chip-level analysis that reads the
-block's SPEF below its own hierarchy has no tested recipe yet.
+The comparison times the block with the quads as their models. The
+project's flat checks (``checks/timing``) time the block with each quad's
+netlist linked below it, reading the block's SPEF first and then each
+quad's SPEF with ``read_spef -path``, and check that every loaded driver is
+annotated: that is a tested recipe for a chip-level analysis that reads
+the block's SPEF below its own hierarchy.
 
 Figures that rest on an abstract or a typical model
 ---------------------------------------------------
@@ -521,7 +531,7 @@ design:
   block model's own.
 * The quad's models use the nominal parasitics at every corner, which makes
   them optimistic at the slow corner by up to the figures above.
-* The power figures (the workload power of 202.5 mW and the idle-power
+* The power figures (the workload power of 187.9 mW and the idle-power
   ratio), and the IR drop and the strap estimate built on them, are at the
   typical corner only. The memories enter them through their typical
   Liberty view, and the idle-power check runs its activity on a behavioural
@@ -533,7 +543,7 @@ Open items
 ----------
 
 These misses stand in the project's list of open items, each with its
-figure from make-signoff-4. They are the next work on the block and are
+figure from make-signoff-5. They are the next work on the block and are
 listed here because several of them touch the chip.
 
 .. list-table::
@@ -541,23 +551,19 @@ listed here because several of them touch the chip.
 
    * - item
      - miss
-   * - block hold
-     - Hold misses by 0.067 ns at the fast corner (0.020 ns typical) at three
-       scan inputs fed straight from register file flops. The flow at the
-       present commit repairs hold in a pass of its own on routed wires; in
-       development that gave +0.058 ns, with setup at -0.021 ns on two TS
-       FIFO to packet writer endpoints. Setup passes at +0.156 ns in
-       make-signoff-4.
-   * - block clock slew
-     - One register clock pin at 168.6 ps against 150 ps at the typical
-       corner, on a long tree net. The flow at the present commit gives
-       such registers a buffer of their own, which passed in development.
+   * - block setup
+     - Setup misses by 0.007 ns at the slow corner at one endpoint, from the
+       TS FIFO reader to the packet writer, inside the block; hold passes
+       (+0.060 ns). No port budget is affected.
    * - block mutants
      - 25 of 30 mutants are caught (83.3% against a bar of 85%); the five
        survivors are argued in the open items.
    * - flat timing
-     - The flat block shows the block's own hold miss above and no other.
+     - The flat block shows the block's own setup miss above and no other;
+       hold passes at +0.018 ns.
    * - clock tree
-     - The flat ``core_clk`` skew is 1.29 ns at the slow corner against
-       0.8 ns, inside the top's own tree: the gated event counters arrive
-       last and the register file first. Insertion and the AXI balance pass.
+     - The flat ``core_clk`` skew is 0.883 ns at the slow corner against
+       0.8 ns (0.60 typical, 0.41 fast): event counter registers arrive last
+       (4.77 ns) and one packet writer register first (3.89 ns). The quads'
+       registers lie inside that spread, and insertion and the AXI balance
+       pass.

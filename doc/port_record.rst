@@ -89,16 +89,20 @@ section Clock gating). Both kits take them through the same wrapper.
 Synthesized area
 ----------------
 
-The sky130 figures come from ``make reference``, which synthesizes the whole
-tree flat with sky130hd at 11.111 ns (90 MHz) and writes its netlist to
-``build/reference/``. The IHP figures come from the hierarchical syntheses
-of the top (``make bank-synth``) and of the quad (``make quad-synth``), with
-the quads as black boxes at the top. Both use the flow's area script for
-ABC. Buffers that synthesis added are counted apart, because the IHP flow
-removes them before placement. Memory areas are the macros' own. The top and
-the reference were synthesized from the RTL with the clock gates added after
-the freeze, and the quad figures are from the synthesis of run
-make-signoff-2, whose quad RTL is the same.
+The figures are those of make-signoff-5 (commit d3ebd61), the release 1.0
+run, and ``make synth-area`` (``scripts/synth_area.py``) computes them from
+that run's syntheses: the cell counts of Yosys's statistics, with the
+submodules included, and each cell's area from its Liberty view. The sky130
+figures come from ``make reference``, which synthesizes the whole tree flat
+with sky130hd at 11.111 ns (90 MHz) and writes its netlist and statistics
+to ``build/reference/``. The IHP figures come from the hierarchical
+syntheses of the top (``make bank-synth``) and of the quad (``make
+quad-synth``), with the quads as black boxes at the top; the whole tree is
+the top and four quads. Both kits use the flow's area script for ABC.
+Buffers that synthesis added are counted apart, because the IHP flow
+removes them before placement. Memory areas are the macros' own. Both
+syntheses read the released RTL, the clock gates added after the freeze
+included.
 
 .. list-table::
    :header-rows: 1
@@ -114,16 +118,17 @@ make-signoff-2, whose quad RTL is the same.
      - 54, 1,666 um\ :sup:`2`
    * - standard cells without buffers, top
      - flat, in the whole tree
-     - 21,158 cells, 362,016 um\ :sup:`2`
+     - 21,135 cells, 360,777 um\ :sup:`2`
    * - standard cells without buffers, one quad
      - flat, in the whole tree
-     - 22,165 cells, 323,894 um\ :sup:`2`
+     - 22,164 cells, 323,863 um\ :sup:`2`
    * - standard cells without buffers, whole tree
-     - 100,021 cells, 852,256 um\ :sup:`2`
-     - 109,818 cells, 1,657,592 um\ :sup:`2`
+     - 99,794 cells, 850,583 um\ :sup:`2`
+     - 109,791 cells, 1,656,230 um\ :sup:`2`
    * - synthesis buffers
-     - 4,264 cells, 16,819 um\ :sup:`2`
-     - 1,658 at the top and 2,248 in each quad
+     - 4,286 cells, 16,750 um\ :sup:`2`
+     - 1,664 at the top (17,188 um\ :sup:`2`) and 2,248 in each quad
+       (23,493 um\ :sup:`2`)
 
 One sky130 macro is 683.10 x 416.54 um (284,538 um\ :sup:`2`) and one IHP
 macro 784.48 x 336.46 um (263,946 um\ :sup:`2` in its Liberty view), so the
@@ -136,7 +141,7 @@ size of its sky130hd counterpart (a two-input NAND is 7.3 against
 IHP library has no enable flop, so every register with an enable takes a
 multiplexer in front of it where sky130hd has edfxtp. The reference is flat,
 while the IHP syntheses keep every module of the top and the quad's larger
-modules whole. The flop counts agree to within six (17,419 on sky130, 4,341
-at the top and 3,271 in each quad on IHP, 17,425 in all), so the difference
+modules whole. The flop counts agree to within seven (17,420 on sky130, 4,343
+at the top and 3,271 in each quad on IHP, 17,427 in all), so the difference
 in area lies in the logic between the flops and in the cell sizes. The flat
 reference merges the two ``reset_done`` flops of the top into one.

@@ -7,7 +7,7 @@ all with ideal clocks until a clock tree is built and on sign-off's
 extraction once routed. Area is the standard-cell area without fill at the
 stage reached. The records of this page's runs are the files beside it.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from
-``make signoff``, and the copy here holds make-signoff-4's figures of both levels.
+``make signoff``, and the copy here holds make-signoff-5's figures of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,23 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - 0
      - 542,810
+   * - make-signoff-5 (release 1.0)
+     - qam_quad
+     - d3ebd61
+     - sign-off, PASS
+     - +0.381
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 453,326
+   * - make-signoff-5 (release 1.0)
+     - qam_bank
+     - d3ebd61
+     - sign-off, FAIL
+     - -0.007
+     - -0.007
+     - +0.060
+     - 0
+     - 0
+     - 545,683

@@ -383,9 +383,9 @@ follow the tree:
 * The constraints are read again, so that the port budgets count from the
   tree's mean arrival, and timing is repaired at both corners.
 
-The project's clock tree check on make-signoff-4's block (commit 3d30e46),
+The project's clock tree check on make-signoff-5's block (commit d3ebd61),
 on sign-off's parasitics and derates, gives these arrivals from the block
-pin:
+pin, after the route ECO's trim (section Route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -394,26 +394,27 @@ pin:
      - slow corner (ns)
      - fast corner (ns)
    * - quad clock pins
-     - 1.38 to 1.46
-     - 0.67 to 0.73
+     - 1.70 to 1.77
+     - 0.81 to 0.86
    * - quad registers (pin to register, inside the quad)
-     - 2.27 to 2.47
+     - 2.28 to 2.48
      - 0.93 to 1.05
    * - top registers
-     - 3.90 to 4.95, mean 4.53
-     - 1.66 to 2.12, mean 1.96
+     - 3.89 to 4.77, mean 4.51
+     - 1.65 to 2.06, mean 1.95
    * - AXI front end (``axi_clk``), mean
-     - 4.10
+     - 4.11
      - 1.77
    * - register file interface registers, mean
-     - 4.16
+     - 4.17
      - 1.76
 
 The split of the insertion budget, 1.8 ns to a quad pin and 3.0 ns inside
 it, holds, and so does the insertion limit of 5.1 ns. The skew limit of
-0.8 ns does not: the flat skew is 1.29 ns at the slow corner, most of it
-inside the top's own tree, where the gated event counters arrive last and
-the register file first (open item checks:clock_tree).
+0.8 ns does not: the flat skew is 0.883 ns at the slow corner (1.29 ns in
+make-signoff-4, before the trim), between event counter registers that
+arrive last and one packet writer register on the free tree that arrives
+first (open item checks:clock_tree).
 
 Scan chains
 -----------
@@ -501,10 +502,13 @@ therefore ends with a repair on the routed block's own parasitics
    0.1 ns past it, with room under the fanout limit and its driver within
    200 um of the gate. Then buf_8 cells go in beside each quad pin, one at
    a time, while the pin stays at or before 1.70 ns (1.785 ns with the 5%
-   late derate, under the pin budget of 1.8 ns). On the first route of the
-   development block this moved 23 gates and put three buffers ahead of
-   each quad pin, and took the top's registers from 3.70 to 4.75 ns down
-   to 3.70 to 4.39 ns in the flow's reading without the derate.
+   late derate, under the pin budget of 1.8 ns). On the first route of
+   make-signoff-5 this moved 23 gates and put three buffers ahead of each
+   quad pin, and took the top's registers from 3.70 to 4.75 ns down to 3.70
+   to 4.39 ns in the flow's reading without the derate. The moved gates'
+   new wires are not in that extraction, and the timer takes a changed
+   net's load from the library's wire load model, so routed, the counter
+   branches came out 0.1 to 0.2 ns later than the trim had them.
 #. The ``axi_clk`` delay is set on the extracted wires. Each step takes
    whichever move lowers the worst offset between an AXI register and its
    ``core_clk`` partner over both corners more: a dlygate4sd2 added next

@@ -12,37 +12,37 @@ polyphase interpolator. An outside channel combiner pulls 16-bit I/Q samples
 from each quad, four samples per symbol. A sky130hd build of the same RTL is
 kept as the reference.
 
-![routed qam_bank, make-signoff-4](runs/qam_bank_routed.png)
+![routed qam_bank, make-signoff-5](runs/qam_bank_routed.png)
 
-The design is **not signed off**. The quad `qam_quad` is: make-signoff-4, a
-`make signoff` run in one piece from a clean clone of commit 3d30e46, gives
-SIGNOFF PASS for it with every check passing. The block `qam_bank` is not:
-the same run gives SIGNOFF FAIL with setup met (+0.156 ns), DRC, LVS,
-routing, antennas, IR, power, equivalence and gate-level simulation
-passing, and these misses left:
+The design is **not signed off**. Release 1.0 is commit d3ebd61 (section
+Release 1.0 below). The quad `qam_quad` is signed off: make-signoff-5, a
+`make signoff` run in one piece from a clean clone of d3ebd61, gives
+SIGNOFF PASS for it with every check passing, and so does its release run.
+The block `qam_bank` is not: the same run gives SIGNOFF FAIL with hold met
+(+0.060 ns), clock slew, the electrical limits, DRC, LVS, routing,
+antennas, IR, power, equivalence and gate-level simulation passing, and
+these misses left:
 
-* hold -0.067 ns at three scan inputs fed straight from register file flops
-  (fast corner), which the route ECO's one-pass repair misread;
-* one register clock pin at 168.6 ps of slew against 150 ps;
+* setup -0.007 ns at one endpoint (slow corner), the TS FIFO to packet
+  writer path, which the route ECO's setup repair did not reach;
 * 25 of 30 mutants caught against 26 (five survivors argued in
   `signoff/pending`);
-* two pending rows that the run showed stale (the electrical limits and
-  `levels` pass), which the tool fails as rows under which nothing fails;
-* own checks: the flat `core_clk` skew is 1.29 ns against 0.8 ns at the
-  slow corner (the top's own registers span 1.05 ns), and flat timing has
-  the same hold miss. Idle power passes at 10.87% against 15%, and the
-  other six own checks pass.
+* the clocks check fails on its pending row `qam_bank:clocks`, under which
+  nothing fails any more (the row is removed after the run);
+* own checks: the flat `core_clk` skew is 0.883 ns against 0.8 ns at the
+  slow corner (1.29 ns in make-signoff-4), and flat timing has the same
+  setup miss. The other seven own checks pass, idle power at 10.96%
+  against 15%.
 
-The flow after that run (the present commit) repairs hold in a second ECO pass on
-routed wires and gives registers on long tree nets a buffer of their own. On
-the same placed block in development that took hold to +0.058 ns and the
-clock slew under the limit, with setup at -0.021 ns
-(run bank-route-2); no `make signoff` has run it. Every open item
-stands in `signoff/pending`. Records of the runs are in `runs/`.
+Every open item stands in `signoff/pending`. Records of the runs are in
+`runs/`; make-signoff-5's is `runs/make-signoff-5.rst`, and it holds a
+development run after it that points at the cause of both timing misses
+(the route ECO times the nets it changes by the wire load model).
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
-| make-signoff-4 (3d30e46) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass | FAIL: setup +0.156 ns, hold -0.067 ns (3 endpoints), one clock pin at 168.6 ps; mutants 25 of 30; two stale pending rows (electrical, levels) | clock tree (skew 1.29 ns) and flat timing (hold -0.067 ns) fail; idle power (10.87%), EM, IR split, outline, scan shift, four-state and reference pass |
+| make-signoff-5 (d3ebd61, release 1.0) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup -0.007 ns (1 endpoint), hold +0.060 ns; mutants 25 of 30; one stale pending row (clocks) | clock tree (skew 0.883 ns) and flat timing (setup -0.007 ns) fail; idle power (10.96%), EM, IR split, outline, scan shift, four-state and reference pass |
+| make-signoff-4 (3d30e46) | PASS: the same figures | FAIL: setup +0.156 ns, hold -0.067 ns (3 endpoints), one clock pin at 168.6 ps; mutants 25 of 30; two stale pending rows (electrical, levels) | clock tree (skew 1.29 ns) and flat timing (hold -0.067 ns) fail; the seven others pass |
 | make-signoff-3 (87632a1; the block resumed at ef9bac7, see its record) | PASS: the same figures | no GDS: the route ECO's second route crashed in the detailed router | not run |
 | make-signoff-2 (fdc9924) | OPEN: hold -0.030 ns on two bank data pins, all else passes | FAIL: setup -0.126 ns (2 endpoints), hold -0.022 ns (8), two nets over 300 fF, `axi_clk` root fanout 16, a stale pending row; mutants and levels open | flat timing (setup -0.126 ns), clock tree (AXI pair 0.517 ns apart) and idle power (16.26%) fail; the six others pass |
 
@@ -68,42 +68,67 @@ failing test, named in its commit. Both are in the top level only.
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
-made it. All come from make-signoff-4 (commit 3d30e46), the one `make
-signoff` run in one piece on the present RTL, unless a row says otherwise.
-Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
-corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
+made it. All come from make-signoff-5 (commit d3ebd61, release 1.0), the
+one `make signoff` run in one piece on the present flow, unless a row says
+otherwise. Timing is at the slow corner (1.08 V, 125 C) for setup and at
+the fast corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
 specification's uncertainty, on sign-off's own extraction.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-4, 3d30e46 | met |
-| core clock, block | 103 MHz, setup and hold at every corner | setup +0.156 ns; hold -0.067 ns at three scan inputs fed from register file flops (-0.020 ns typical), by the quads' views | make-signoff-4, 3d30e46 | open |
-| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.156 ns, hold -0.067 ns (the block's own miss); slow-corner hold +0.004 ns | make-signoff-4, 3d30e46 | open |
-| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 1.29 ns at the slow corner (0.79 typical, 0.53 fast), insertion 3.65 to 4.95 ns (16,710 sinks); quad pins at 1.38 to 1.46 ns (budget 1.8), 2.27 to 2.47 ns inside a quad (budget 3.0); the top's own sinks span 3.90 to 4.95 ns | make-signoff-4, 3d30e46 | skew open, insertion met |
-| AXI and core trees | within 0.3 ns at the AXI front end | 0.02 to 0.11 ns at the slow corner, within 0.03 ns at the others | make-signoff-4, 3d30e46 | met |
-| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | make-signoff-4, 3d30e46 | met |
-| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | make-signoff-4, 3d30e46 | met on RTL and gates |
-| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | make-signoff-4, 3d30e46 | met |
-| idle power | at most 15% of full 256-QAM load, standard cells | 10.87%: 18.16 against 167.14 mW of standard cells at the typical corner, with the new clock gates (clock group 9.50 mW idle) | make-signoff-4, 3d30e46 | met |
-| full-load power | none | block 187.6 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | make-signoff-4, 3d30e46 | |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.049%, 0.125% for a quad under the top | make-signoff-4, 3d30e46 | met |
-| DC electromigration | no grid segment over the technology's limit | worst segment at 0.174 of its limit (typical currents) | make-signoff-4, 3d30e46 | met |
-| quad utilization | 52% | 51.85% routed, 50.5% placed | qam_quad-final-2, 6caef2b (the quad flow has not changed its placement since) | met |
-| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | make-signoff-4, 3d30e46 | met |
-| quad size | about 17,000 cells | 24,413 synthesized | make-signoff-4, 3d30e46 | over plan |
-| top size | about 12,000 cells | 22,849 synthesized (quads as black boxes) | make-signoff-4, 3d30e46 | over plan |
-| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | make-signoff-4, 3d30e46 | met |
-| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | make-signoff-4, 3d30e46 | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad passes; block 25 of 30 (control group passes), the five survivors argued in `signoff/pending` | make-signoff-4, 3d30e46 | block open |
-| coverage | 90% of lines and branches | both levels pass | make-signoff-4, 3d30e46 | met |
-| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | make-signoff-4, 3d30e46 | met |
-| electrical | Liberty and SDC limits | both levels pass; the block's check fails only on its stale pending row | make-signoff-4, 3d30e46 | met |
-| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks; block FAIL: slack and mutants open, clock slew, and two stale pending rows | make-signoff-4, 3d30e46 | quad signed off, block not |
+| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-5, d3ebd61 | met |
+| core clock, block | 103 MHz, setup and hold at every corner | setup -0.007 ns at one endpoint (`u_fifo_reader/entry[37]` to `u_packet_writer/stage_data[45]`), hold +0.060 ns, by the quads' views | make-signoff-5, d3ebd61 | setup open, hold met |
+| flat timing, both levels | setup and hold in both modes, slow and fast | setup -0.007 ns (the block's own miss), hold +0.018 ns; slow-corner hold +0.193 ns | make-signoff-5, d3ebd61 | open |
+| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.883 ns at the slow corner (0.605 typical, 0.406 fast), insertion 3.89 to 4.77 ns (16,710 sinks); quad pins at 1.70 to 1.77 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0); the top's own sinks span 3.89 to 4.77 ns | make-signoff-5, d3ebd61 | skew open, insertion met |
+| AXI and core trees | within 0.3 ns at the AXI front end | 0.02 to 0.10 ns at the slow corner, within 0.03 ns at the others | make-signoff-5, d3ebd61 | met |
+| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | make-signoff-5, d3ebd61 | met |
+| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | make-signoff-5, d3ebd61 | met on RTL and gates |
+| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | make-signoff-5, d3ebd61 | met |
+| idle power | at most 15% of full 256-QAM load, standard cells | 10.96%: 18.35 against 167.35 mW of standard cells at the typical corner (clock group 9.68 mW idle) | make-signoff-5, d3ebd61 | met |
+| full-load power | none | block 187.9 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | make-signoff-5, d3ebd61 | |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.050%, 0.126% for a quad under the top | make-signoff-5, d3ebd61 | met |
+| DC electromigration | no grid segment over the technology's limit | worst segment at 0.174 of its limit (typical currents) | make-signoff-5, d3ebd61 | met |
+| quad utilization | 52% | 51.92% routed | make-signoff-5, d3ebd61 | met |
+| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | make-signoff-5, d3ebd61 | met |
+| quad size | about 17,000 cells | 24,413 synthesized | make-signoff-5, d3ebd61 | over plan |
+| top size | about 12,000 cells | 22,849 synthesized (quads as black boxes) | make-signoff-5, d3ebd61 | over plan |
+| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | make-signoff-5, d3ebd61 | met |
+| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | make-signoff-5, d3ebd61 | met |
+| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30, passes; block 25 of 30 (control group passes), the five survivors argued in `signoff/pending` | make-signoff-5, d3ebd61 | block open |
+| coverage | 90% of lines and branches | both levels pass | make-signoff-5, d3ebd61 | met |
+| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | make-signoff-5, d3ebd61 | met |
+| electrical | Liberty and SDC limits | both levels pass | make-signoff-5, d3ebd61 | met |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`; block FAIL: slack and mutants open, and a stale pending row (clocks) | make-signoff-5, d3ebd61 | quad signed off, block not |
 
 Open items stand in `signoff/pending`, each with its figure. The plan's
 `core_clk` trunk on TopMetal1 is built in buffered form: each quad clock pin
 has a branch of three buf_16 stages of its own from the tree's root, drawn
-round the packet buffers (Block floorplan, section Clock tree).
+round the packet buffers (Block floorplan, section Clock tree). The route
+ECO trims the extracted tree for the flat skew (Block floorplan, section
+Route ECO).
+
+## Release 1.0
+
+Release 1.0 is commit d3ebd61, cut from make-signoff-5 with the block not
+signed off. In a clean clone of that commit, `make signoff` ran once, then
+`signoff run signoff/qam_quad.toml --release` and `signoff run
+signoff/qam_bank.toml --release`, and `make views` (record:
+`runs/release-1.0.rst`).
+
+| level | `make signoff` | `--release` |
+|---|---|---|
+| `qam_quad` | SIGNOFF PASS | SIGNOFF PASS |
+| `qam_bank` | SIGNOFF FAIL: slack and mutants open, clocks failed on its stale pending row | SIGNOFF FAIL: mutants, slack, clocks |
+
+The hand-off views (GDS, LEF abstracts, Liberty models at three corners,
+netlists, SPEF and the SDC of each mode, for both levels) are built by
+`make views` from that run's routed databases and read back by their
+consumers; they are released with the open items above, which
+`doc/integration.rst` and `signoff/pending` list. The block's timing model
+follows the routed block within 0.06 ns at every port except `test_mode`
+and `core_rst_n`, where it is pessimistic by up to 2.1 ns in setup. The port record
+(`doc/port_record.rst`) gives the synthesized area of both kits from the
+same run.
 
 ## Layout of the repository
 
@@ -111,7 +136,7 @@ round the packet buffers (Block floorplan, section Clock tree).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `top/`, `quad/`, `common/` (synchronizers), `kit/ihp/` and `kit/sky130/` (the only kit-specific files: SRAM and clock-gate wrappers) |
 | `model/` | bit-exact Python reference model of the coding chain, with its tests |
-| `scripts/` | generator of the SRRC coefficient ROM (`rtl/quad/srrc_coeff_rom.sv`), and the summary of `make signoff` |
+| `scripts/` | generator of the SRRC coefficient ROM (`rtl/quad/srrc_coeff_rom.sv`), the summary of `make signoff`, and the synthesized area by kind (`make synth-area`) |
 | `checks/` | the project's own sign-off checks, each with its page (index in `checks/README.rst`) |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | `cases/` (inputs the project writes, such as model vectors), `unit/` (unit testbenches) |
@@ -148,7 +173,7 @@ block with the quad's GDS merged in, and the sky130 reference), runs
 `qam_bank`, runs the own
 checks on the result and prints a summary whose exit status is 0 only if
 both verdicts are PASS or OPEN and every failing own check has its row in
-`signoff/pending`. It takes about three hours (make-signoff-4) with six flow
+`signoff/pending`. It takes about three hours (make-signoff-5) with six flow
 threads and four sign-off cores. Other targets:
 
 | target | what it does |
@@ -163,3 +188,5 @@ threads and four sign-off cores. Other targets:
 | `make quad-report-routed`, `make bank-report-routed` | routed timing of a level in every reading |
 | `make reference` | sky130hd synthesis of the reference |
 | `make own-checks` | the own checks on the sign-off runs under `build/signoff` |
+| `make views` | hand-off views of both levels from the routed databases into `build/views/`, each read back by its consumer, and each timing model compared with its routed level |
+| `make synth-area` | synthesized cells and area by kind on both kits, for the port record |
