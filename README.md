@@ -46,25 +46,6 @@ development run after it that points at the cause of both timing misses
 | make-signoff-3 (87632a1; the block resumed at ef9bac7, see its record) | PASS: the same figures | no GDS: the route ECO's second route crashed in the detailed router | not run |
 | make-signoff-2 (fdc9924) | OPEN: hold -0.030 ns on two bank data pins, all else passes | FAIL: setup -0.126 ns (2 endpoints), hold -0.022 ns (8), two nets over 300 fF, `axi_clk` root fanout 16, a stale pending row; mutants and levels open | flat timing (setup -0.126 ns), clock tree (AXI pair 0.517 ns apart) and idle power (16.26%) fail; the six others pass |
 
-## RTL freeze
-
-The RTL was frozen after the first full pass. The outlines were fixed at the
-freeze from the routed area of that pass, as the specification derives them
-(Quad floorplan, section Outline; Block floorplan, section Outline):
-
-| level | outline | notes |
-|---|---|---|
-| `qam_quad` | 1,942.56 x 1,534.68 um, core 1,922.40 x 1,512.00 um (400 rows) | (451,310 + 1,055,785 um2) / 0.52 = 2.898 mm2 of core, with W = 1.5 H - 359.75 for the block's 3:2 |
-| `qam_bank` | 4,826.88 x 3,217.62 um, aspect 1.5001 | spine 840.96 um, mid channel 39.90 um, margins 50.40 um west and east, 54.18 um north and south |
-
-Two RTL changes have been made since, each for a reason from a report or a
-failing test, named in its commit. Both are in the top level only.
-
-| change | reason |
-|---|---|
-| clock gates for the 64 event counters (one per channel), `CHAN_CFG`, `MALFORMED` and the TS FIFO entries | the idle power check of make-signoff-2 gave 16.26% against 15%, with 4.5 mW in the ungated counters; this changes the plan's top gating (specification, Top level, section Clock gating; design review rows G1 to G8) |
-| TS flush handshake: the request synchronizer also clears on the core reset, and the core side raises a request only once the acknowledge is low | the bench run `resets,case=ts` lost or doubled a packet when `ts_clk` stopped through a core reset (design review row T1) |
-
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
@@ -129,6 +110,25 @@ follows the routed block within 0.06 ns at every port except `test_mode`
 and `core_rst_n`, where it is pessimistic by up to 2.1 ns in setup. The port record
 (`doc/port_record.rst`) gives the synthesized area of both kits from the
 same run.
+
+## RTL freeze
+
+The RTL was frozen after the first full pass. The outlines were fixed at the
+freeze from the routed area of that pass, as the specification derives them
+(Quad floorplan, section Outline; Block floorplan, section Outline):
+
+| level | outline | notes |
+|---|---|---|
+| `qam_quad` | 1,942.56 x 1,534.68 um, core 1,922.40 x 1,512.00 um (400 rows) | (451,310 + 1,055,785 um2) / 0.52 = 2.898 mm2 of core, with W = 1.5 H - 359.75 for the block's 3:2 |
+| `qam_bank` | 4,826.88 x 3,217.62 um, aspect 1.5001 | spine 840.96 um, mid channel 39.90 um, margins 50.40 um west and east, 54.18 um north and south |
+
+Two RTL changes have been made since, each for a reason from a report or a
+failing test, named in its commit. Both are in the top level only.
+
+| change | reason |
+|---|---|
+| clock gates for the 64 event counters (one per channel), `CHAN_CFG`, `MALFORMED` and the TS FIFO entries | the idle power check of make-signoff-2 gave 16.26% against 15%, with 4.5 mW in the ungated counters; this changes the plan's top gating (specification, Top level, section Clock gating; design review rows G1 to G8) |
+| TS flush handshake: the request synchronizer also clears on the core reset, and the core side raises a request only once the acknowledge is low | the bench run `resets,case=ts` lost or doubled a packet when `ts_clk` stopped through a core reset (design review row T1) |
 
 ## Layout of the repository
 
