@@ -69,8 +69,8 @@ reason = "Gray pointers of the TS FIFO and the flush handshake, each bit through
 [[crossing]]
 scheme = "qualified"
 from = ["u_ts_ingress.storage"]
-to = ["u_fifo_reader.entry"]
-reason = "FIFO words, read on the core side only once the synchronized write pointer shows them written"
+to = ["u_fifo_reader.entry", "u_fifo_reader.entry_kind"]
+reason = "FIFO words and their decoded marks, read on the core side only once the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "other"

@@ -189,6 +189,24 @@ An entry that loads the staging register waits until the register is empty.
 A first entry waits as well, so the commit of the previous packet has moved
 the written pointer before the next slot is chosen.
 
+The read side keeps the mark of its output entry decoded as well, one flop
+per kind (``entry_kind``: body, first, last, abort) loaded together with the
+entry, so the writer's decisions to take an entry and to stage a word start
+from a register and need no decode of the mark bits.
+
+The data half of the staging register (``stage_data`` and
+``stage_address``, 74 flops on the feed gate's clock) loads the next word in
+every cycle in which the register is empty and holds while a word is staged.
+Its enable is therefore the ungated flop ``stage_valid`` and not the take
+decision, which in make-signoff-5 fanned out to the 74 enables through two
+chains of fanout buffers and missed setup by 0.007 ns. Whatever the data
+half holds while the register is empty is never written, because a write
+needs a staged word. The upper half of a beat pair is loaded the same way,
+from ``entry_valid`` and the kind, because an entry that fills it never
+waits. The one exception is a first entry, which loads the same data again
+when it is taken. Neither change moves a write, a commit or a counter event
+by a cycle.
+
 Packet buffers
 --------------
 

@@ -12,6 +12,7 @@ module packet_writer (
   input  logic             fifo_running,
   input  logic             entry_valid,
   input  logic [37:0]      entry,
+  input  logic [3:0]       entry_kind,
   output logic             entry_taken,
   input  logic [15:0]      channel_enable,
   input  logic [15:0][2:0] taken_pointer,
@@ -26,16 +27,17 @@ module packet_writer (
   output logic [1:0]       malformed_increment
 );
 
-  localparam logic [1:0] MARK_BODY = 2'b00;
-  localparam logic [1:0] MARK_FIRST = 2'b01;
-  localparam logic [1:0] MARK_LAST = 2'b10;
-  localparam logic [1:0] MARK_ABORT = 2'b11;
-
-  logic [1:0]  entry_mark;
+  logic        entry_body;
+  logic        entry_first;
+  logic        entry_last;
+  logic        entry_abort;
   logic [3:0]  entry_channel;
   logic [31:0] entry_data;
 
-  assign entry_mark = entry[37:36];
+  assign entry_body = entry_kind[0];
+  assign entry_first = entry_kind[1];
+  assign entry_last = entry_kind[2];
+  assign entry_abort = entry_kind[3];
   assign entry_channel = entry[35:32];
   assign entry_data = entry[31:0];
 
@@ -72,7 +74,7 @@ module packet_writer (
   // has moved the written pointer before a slot is chosen.
   logic entry_stages;
 
-  assign entry_stages = entry_mark != MARK_BODY | beat[0];
+  assign entry_stages = ~entry_body | beat[0];
   assign entry_taken = entry_valid & ~(entry_stages & stage_valid);
 
   // accept follows the channel's enable one cycle late, which keeps the
@@ -106,24 +108,27 @@ module packet_writer (
     load_word_index = beat[5:1];
     malformed_next = 2'd0;
 
+    if (entry_last) begin
+      load_data = {entry_data, 32'd0};
+    end
+
     if (entry_taken && active) begin
-      if (entry_mark == MARK_BODY && beat[0]) begin
+      if (entry_body && beat[0]) begin
         load_stage = accept;
         load_word = 1'b1;
       end
-      if (entry_mark == MARK_LAST) begin
+      if (entry_last) begin
         load_stage = 1'b1;
         load_word = accept;
         load_last = 1'b1;
-        load_data = {entry_data, 32'd0};
       end
     end
 
     if (entry_taken) begin
-      if (entry_mark == MARK_FIRST) begin
+      if (entry_first) begin
         malformed_next = {1'b0, active};
       end
-      if (entry_mark == MARK_ABORT) begin
+      if (entry_abort) begin
         malformed_next = active ? 2'd2 : 2'd1;
       end
     end
@@ -142,27 +147,25 @@ module packet_writer (
     end else begin
       accept <= keep;
       if (entry_taken) begin
-        case (entry_mark)
-          MARK_FIRST: begin
-            active  <= 1'b1;
-            accept  <= entry_accept;
-            channel <= entry_channel;
-            slot    <= entry_written[1:0];
-            beat    <= 6'd1;
-          end
-          MARK_BODY: begin
-            beat <= beat + 6'd1;
-          end
-          default: begin
-            active <= 1'b0;
-          end
-        endcase
+        if (entry_first) begin
+          active  <= 1'b1;
+          accept  <= entry_accept;
+          channel <= entry_channel;
+          slot    <= entry_written[1:0];
+          beat    <= 6'd1;
+        end else if (entry_body) begin
+          beat <= beat + 6'd1;
+        end else begin
+          active <= 1'b0;
+        end
       end
     end
   end
 
+  // An entry that fills the upper half never waits, except a first entry,
+  // which loads the same data again when it is taken
   always_ff @(posedge core_clk) begin
-    if (entry_taken && (entry_mark == MARK_FIRST || (entry_mark == MARK_BODY && !beat[0]))) begin
+    if (entry_valid && (entry_first || (entry_body && !beat[0]))) begin
       upper <= entry_data;
     end
   end
@@ -189,11 +192,14 @@ module packet_writer (
     end
   end
 
-  // Staging data is loaded for a channel that was enabled a cycle ago. The
-  // gate is then still open, because it stays open for eight cycles after the
-  // quads see the last enable fall.
+  // The data half follows the entry in every cycle in which the staging
+  // register is empty, so its 74 enables come from one flop and not from the
+  // take decision. It holds once a word is staged, and only a staged word
+  // is ever written. A word is staged for a channel that was enabled a cycle
+  // ago, so the gate is then open, because it stays open for eight cycles
+  // after the quads see the last enable fall.
   always_ff @(posedge gated_clk) begin
-    if (load_stage && load_word) begin
+    if (!stage_valid) begin
       stage_data    <= load_data;
       stage_address <= {channel[2:0], slot, load_word_index};
     end

@@ -123,6 +123,7 @@ module qam_bank (
   logic              fifo_running;
   logic              entry_valid;
   logic [37:0]       entry;
+  logic [3:0]        entry_kind;
   logic              entry_taken;
 
   ts_ingress u_ts_ingress (
@@ -155,6 +156,7 @@ module qam_bank (
     .running       (fifo_running),
     .entry_valid   (entry_valid),
     .entry         (entry),
+    .entry_kind    (entry_kind),
     .entry_taken   (entry_taken)
   );
 
@@ -177,6 +179,7 @@ module qam_bank (
     .fifo_running        (fifo_running),
     .entry_valid         (entry_valid),
     .entry               (entry),
+    .entry_kind          (entry_kind),
     .entry_taken         (entry_taken),
     .channel_enable      (channel_enable),
     .taken_pointer       (taken_pointer),

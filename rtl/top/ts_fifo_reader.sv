@@ -15,6 +15,7 @@ module ts_fifo_reader (
   output logic              running,
   output logic              entry_valid,
   output logic [37:0]       entry,
+  output logic [3:0]        entry_kind,
   input  logic              entry_taken
 );
 
@@ -137,9 +138,13 @@ module ts_fifo_reader (
     end
   end
 
+  // The mark is also kept decoded, one flop per kind (body, first, last,
+  // abort), so the packet writer's take and staging decisions start from a
+  // register instead of a decode of the mark bits.
   always_ff @(posedge core_clk) begin
     if (pop) begin
-      entry <= selected;
+      entry      <= selected;
+      entry_kind <= 4'd1 << selected[37:36];
     end
   end
 

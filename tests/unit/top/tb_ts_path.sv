@@ -50,6 +50,7 @@ module tb_ts_path;
   logic running;
   logic entry_valid;
   logic [37:0] entry;
+  logic [3:0] entry_kind;
   logic entry_taken;
   logic [15:0][2:0] written_pointer;
   logic [1:0] stage_request;
@@ -120,6 +121,7 @@ module tb_ts_path;
     .running       (running),
     .entry_valid   (entry_valid),
     .entry         (entry),
+    .entry_kind    (entry_kind),
     .entry_taken   (entry_taken)
   );
 
@@ -130,6 +132,7 @@ module tb_ts_path;
     .fifo_running        (running),
     .entry_valid         (entry_valid),
     .entry               (entry),
+    .entry_kind          (entry_kind),
     .entry_taken         (entry_taken),
     .channel_enable      (channel_enable),
     .taken_pointer       (taken_pointer),
