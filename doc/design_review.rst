@@ -292,3 +292,57 @@ Top level, section TS ingress and the FIFO).
        reset ends. A copy of the run changed by hand to restart it 40 to
        300 ns later kept ``ts_ready`` low for 400 cycles without the rule
        (18 errors) and passed with it.
+
+Packet writer staging after the RTL freeze
+------------------------------------------
+
+The timing report of make-signoff-5 showed the path from the FIFO read
+side's output register through the take decision into the 74 enables of the
+staging data 0.007 ns short of setup. The change decodes the entry's mark
+into one flop per kind at the read side and loads the staging data whenever
+the register is empty (specification, Top level, section Packet writer).
+Its plan review worked every row of the writer's case table through it
+cycle by cycle, together with waits, back-to-back packets, flushes in each
+cycle of a beat pair, the closed feed gate, a busy buffer port, the first
+cycles after a core reset, the crossing, scan and idle power. It also
+compared the writer before and after the change on random traffic with
+resets and flushes, output by output in every cycle, and found no
+difference in any write, commit or counter event. The rows below are what
+it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Every channel is disabled while TS packets still arrive. The feed
+       gate is closed, so the staging data holds instead of following the
+       entry as the specification said, and its content then differs from
+       a run with the gate open.
+     - low
+     - The specification says that the data half loads at the edges of its
+       own clock, and why its content while empty never matters.
+     - bench runs ``idle`` and ``drain``
+   * - P2
+     - The timing exception for the FIFO words named ``entry`` only, and
+       ``entry_kind`` is loaded from the same ``ts_clk`` flops.
+     - low
+     - The exception and the crossing list name both. The constraint
+       itself bounds every ``ts_clk`` to ``core_clk`` path and needed no
+       change.
+     - sign-off checks ``crossings`` and ``exceptions``
+   * - P3
+     - The mutant draw follows each expression's text, so the edit moves it:
+       the survivor ``u_fifo_reader.entry_valid`` without reset leaves the
+       draw and a caught mutant of ``entry_kind`` takes its place. The count
+       rises with no better test, and the old survivor is still in the
+       design.
+     - low
+     - The verification chapter and the open items say so, and keep the
+       argument for that survivor.
+     - sign-off check ``mutants``

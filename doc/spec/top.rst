@@ -189,14 +189,18 @@ An entry that loads the staging register waits until the register is empty.
 A first entry waits as well, so the commit of the previous packet has moved
 the written pointer before the next slot is chosen.
 
-The read side keeps the mark of its output entry decoded as well, one flop
-per kind (``entry_kind``: body, first, last, abort) loaded together with the
+The read side loads the mark of its output entry decoded, one flop per kind
+(``entry_kind``: body, first, last, abort), together with the rest of the
 entry, so the writer's decisions to take an entry and to stage a word start
-from a register and need no decode of the mark bits.
+from a register and need no decode of the mark bits. The two mark bits of
+``entry`` itself are then unread, and synthesis drops their flops.
 
 The data half of the staging register (``stage_data`` and
-``stage_address``, 74 flops on the feed gate's clock) loads the next word in
-every cycle in which the register is empty and holds while a word is staged.
+``stage_address``, 74 flops on the feed gate's clock) loads the next word at
+every edge of that clock at which the register is empty, and holds while a
+word is staged. With every channel disabled the gate is closed and the data
+half holds too, so its content while the register is empty differs from a
+run with the gate open (``test_mode``).
 Its enable is therefore the ungated flop ``stage_valid`` and not the take
 decision, which in make-signoff-5 fanned out to the 74 enables through two
 chains of fanout buffers and missed setup by 0.007 ns. Whatever the data
@@ -679,7 +683,7 @@ between ``axi_clk`` and ``core_clk`` is timed as an ordinary path.
      - max delay ``T_c``, no hold
      - as above, the other way
    * - ``u_ts_ingress.storage``
-     - ``u_fifo_reader.entry``
+     - ``u_fifo_reader.entry`` and ``entry_kind``
      - max delay ``T_c``, no hold
      - FIFO word read two or more core cycles after it was written
    * - ``u_core_reset`` output

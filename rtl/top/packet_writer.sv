@@ -192,9 +192,9 @@ module packet_writer (
     end
   end
 
-  // The data half follows the entry in every cycle in which the staging
-  // register is empty, so its 74 enables come from one flop and not from the
-  // take decision. It holds once a word is staged, and only a staged word
+  // The data half follows the entry at every edge of its clock at which the
+  // staging register is empty, so its 74 enables come from one flop and not
+  // from the take decision. It holds once a word is staged, and only a staged word
   // is ever written. A word is staged for a channel that was enabled a cycle
   // ago, so the gate is then open, because it stays open for eight cycles
   // after the quads see the last enable fall.
