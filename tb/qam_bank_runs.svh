@@ -646,6 +646,104 @@
     wait_cycles(1100);
     finish_traffic();
     check_all_channels();
+
+    idle_phase_trials();
+    check_all_channels();
+  endtask
+
+  // ------------------------------------------------------------------
+  // drain, last part: the gated packet path waits through an idle phase
+  // ------------------------------------------------------------------
+
+  // With every channel disabled the feed gate and the quads' root gates are
+  // closed, so the feeds and the quads hold their state however long the
+  // bank idles. Each trial starts from a core reset released at the same
+  // phase of both clocks, idles one AXI cycle longer than the one before and
+  // then enables one channel per quad. The answers must match the first
+  // trial's cycle for cycle. Every feed and quad steps through its channels
+  // by a two-bit slot count, so a feed clocked during the idle phase meets
+  // its quad two cycles off in every other trial.
+  localparam int IDLE_TRIALS = 4;
+  localparam int IDLE_BASE = 300;
+  localparam int IDLE_ASK_FROM = 900;
+  localparam int IDLE_WATCH_FROM = 1000;
+  localparam int IDLE_WATCH = 300;
+
+  logic        idle_valid [IDLE_TRIALS][4][IDLE_WATCH];
+  logic [31:0] idle_sample [IDLE_TRIALS][4][IDLE_WATCH];
+
+  // Reset asserted and released 1.3 ns after the core falling edge that
+  // precedes an axi_clk rising edge
+  task automatic aligned_core_reset();
+    @(posedge axi_probe);
+    #(1.3);
+    core_rst_n = 1'b0;
+    core_reset_bookkeeping();
+    #(reset_min);
+    @(posedge axi_probe);
+    #(1.3);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic idle_phase_trials();
+    longint start;
+    int     first_valid;
+    int     differ;
+    for (int trial = 0; trial < IDLE_TRIALS; trial++) begin
+      aligned_core_reset();
+      wait_cycles(IDLE_BASE);
+      repeat (trial + 1) @(posedge axi_clk);
+
+      start = cycle;
+      for (int n = 0; n < 4; n++) begin
+        enable_fresh(5 * n, 1'b0, 0);
+        pace_on[5 * n] = 1'b0;
+      end
+      wait_until_cycle(start + IDLE_ASK_FROM);
+      for (int n = 0; n < 4; n++) begin
+        request_mode[n] = REQUEST_EVERY;
+        request_mask[n] = 4'(1 << n);
+      end
+
+      // The combiner reads the answers at the same falling edges
+      wait_until_cycle(start + IDLE_WATCH_FROM);
+      for (int k = 0; k < IDLE_WATCH; k++) begin
+        @(negedge core_clk);
+        for (int n = 0; n < 4; n++) begin
+          idle_valid[trial][n][k] = smp_valid[n];
+          idle_sample[trial][n][k] = {smp_i[n], smp_q[n]};
+        end
+      end
+      set_requests(REQUEST_OFF, 4'h0);
+      wait_cycles(8);
+      for (int n = 0; n < 4; n++) begin
+        disable_channel(5 * n);
+      end
+
+      for (int n = 0; n < 4; n++) begin
+        first_valid = -1;
+        differ = -1;
+        for (int k = IDLE_WATCH - 1; k >= 0; k--) begin
+          if (idle_valid[trial][n][k]) begin
+            first_valid = k;
+          end
+          if (idle_valid[trial][n][k] !== idle_valid[0][n][k]
+              || idle_sample[trial][n][k] !== idle_sample[0][n][k]) begin
+            differ = k;
+          end
+        end
+        if (first_valid < 0) begin
+          fail($sformatf("idle trial %0d: channel %0d gave no valid answer", trial, 5 * n));
+        end
+        if (differ >= 0) begin
+          fail($sformatf("idle trial %0d: channel %0d answers %b %h at cycle %0d of the enable, trial 0 %b %h",
+                         trial, 5 * n, idle_valid[trial][n][differ], idle_sample[trial][n][differ],
+                         IDLE_WATCH_FROM + differ, idle_valid[0][n][differ], idle_sample[0][n][differ]));
+        end
+        note($sformatf("idle trial %0d: channel %0d first valid at cycle %0d of the enable", trial, 5 * n,
+                       IDLE_WATCH_FROM + first_valid));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------

@@ -7,7 +7,7 @@ ports, a TS source on the ingress and a CPU on the AXI4-Lite slave. It knows
 the design only through its ports and registers. Every sample that a port
 answers valid is compared with the bench's own model of the channel chain,
 which we wrote from the Coding chapter and the interface description. One
-build serves eleven runs, chosen with ``+test=NAME`` (and ``+case=NAME`` for
+build serves twelve runs, chosen with ``+test=NAME`` (and ``+case=NAME`` for
 the reset runs). Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and a
 count of errors, and every error line before it names the channel, the
 sample or the register and the values seen and expected.
@@ -216,9 +216,11 @@ Runs
        stepping the disable time by one AXI cycle, then enable them again
        after 3 to 18 cycles, or 600 in the last round; then a core reset in
        traffic and a fresh enable with one packet per channel, so that the
-       streams run on into null packets
+       streams run on into null packets; then four idle trials (see Idle
+       phase below)
      - every segment, no valid answer for any request after the disable's
-       response, ``PKT_DROP`` zero
+       response, ``PKT_DROP`` zero; in the idle trials, every answer equal
+       to the first trial's in every cycle
    * - ``regs``
      - register accesses with every channel disabled, then channel 1 in a
        rebuild and live
@@ -301,6 +303,36 @@ that launched it came first.
        or zero if taken first, zero or the value of the write issued right
        after the reset if taken after it
 
+Idle phase
+----------
+
+With every channel disabled the specification closes the feed gate and the
+root gate of every quad (Clock gating in the top and quad chapters), and the
+ungated logic around them waits for an enable, a packet or an access. The
+feeds and the quads therefore come out of an idle phase in the state in which
+they entered it, however long it lasted. The bench cannot see a gated clock
+at the pins, but it can see this consequence.
+
+The last part of ``drain`` makes four trials. Each starts with a core reset
+that is asserted and released 1.3 ns after the ``core_clk`` falling edge
+before an ``axi_clk`` rising edge, so every trial leaves the reset at the
+same phase of both clocks. The bank then idles for 300 cycles and one to
+four more AXI cycles, one more in each trial, and channels 0, 5, 10 and 15
+are enabled as 64-QAM at depth 0 without packets. Cycles are counted from
+the start of the first enable write. Each channel is asked every cycle from
+cycle 900, and the valid bit and sample of every answer from cycle 1,000 to
+1,300 must be the same as in the first trial. The null-packet streams are
+also compared with the model as segments.
+
+A feed and its quad each step through the four channels by a two-bit slot
+count on their own gated clocks, so a feed that kept running through the
+idle phase would meet its quad two cycles off in every other trial. On the
+RTL the first valid answers come at cycles 1,069, 1,084, 1,091 and 1,102
+after the enable in all four trials. With the feed gate held open (the
+``|active`` term of its enable stuck at 1) channels 0 and 10 answer four
+cycles later and channels 5 and 15 four cycles earlier in the second and
+fourth trials, and the run fails.
+
 Pin rules
 ---------
 
@@ -362,7 +394,7 @@ Review findings
      - covered by
    * - R1, gate closed before an enable
      - ``drain`` (enable after 600 idle cycles with every channel disabled,
-       and after a core reset), ``resets,case=start``
+       after a core reset, and the idle trials), ``resets,case=start``
    * - R2, gate closed with transfers in flight
      - ``drain`` (no valid answer after a disable, bit-exact streams after
        every enable, 16 disable times)
@@ -422,8 +454,8 @@ description.
 Results
 -------
 
-The figures below are from ``signoff run --only design,bench`` on the RTL of
-both levels, where the bench passes every run.
+The figures below are from the sign-off run bench-m (``signoff run --only
+lock,design,bench``) on the present RTL, where the bench passes every run.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +479,8 @@ both levels, where the bench passes every run.
      - 9,163
      - pass
    * - ``drain``
-     - 14,062
-     - pass
+     - 21,268
+     - pass, the four idle trials alike
    * - ``regs``
      - 5,359
      - pass
@@ -468,7 +500,7 @@ both levels, where the bench passes every run.
      - 15,154
      - pass
 
-All twelve runs simulate in about 6 s on the RTL (208,000 core cycles), as signoff's bench check ran them on commit 1d077b2.
+All twelve runs simulate in about 6 s (204,000 core cycles) in that run.
 ``resets,case=ts`` also passes with ``+period_ns`` at 10.5, 11.111 and
 12.5 ns. The other runs were last run at 11.111 ns before the counter
 checks were added.
@@ -505,20 +537,84 @@ cycles, so at the pins the streams stay right. The ``OKAY`` edit is allowed
 by the interface whenever the core side completed the access in the two
 cycles before the reset, and the bench cannot see that moment.
 
-The mutants check of ``signoff`` catches 23 of its 30 mutants over all
-modules, under the bar of 26, and 19 of 20 in control logic. The survivors
-are of the same kinds. Three are resets left out of flops that a channel's
-enable or a flush clears anyway before their value is used, one is the feed
-gate term above held high, which costs only power, one holds a quad's clock
-gate test enable low, which shows only in ``test_mode``, one is a redundant
-``live`` qualification in the framer, and two are in the TS crossing (the
-link-up handshake of TS ingress and one synchronizer bit of the FIFO read
-pointer), whose effect no run sees.
+Mutants
+-------
+
+The mutants check of ``signoff`` draws 30 mutants over all modules of a
+level and 20 more in its control logic, and the benches must catch 26 and 14
+of them. The block's draw covers the quads' RTL as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all modules
+     - control logic
+   * - ``qam_quad``
+     - make-signoff-5
+     - 26 of 30 (two more proved equivalent, one set aside)
+     - 19 of 20
+   * - ``qam_bank``
+     - mutants-s6, present RTL, bench without the idle trials
+     - 26 of 30
+     - 19 of 20
+   * - ``qam_bank``
+     - mutants-m, present RTL and bench
+     - 27 of 30
+     - 19 of 20
+
+Both block runs draw the same mutants. The feed gate's ``|active`` term held
+at 1 survived mutants-s6 and is caught in mutants-m by the idle trials of
+``drain``. The check still ends in a failure in mutants-m, but only because
+a pending row for the block's mutants is left over with no miss under it.
+The block's survivors are the ones below. The proofs of 0, 29 and 97 stayed
+undecided on the whole block. That of 21 reports a difference on a model
+without flops, which is the gated clock itself. None of them changes what
+the pins show under the interface's rules (resets of 32 cycles with their
+clock running, clocks at their stated periods).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port sequence shows it
+   * - 0, the read pointer of ``u_quad2``'s channel 2 fetch FIFO without
+       reset
+     - The quad's root gate enable resets high, so the FIFO is clocked
+       during a core reset, and its clear input (``live`` low) is high
+       because ``live`` resets low. The pointer is zero from the first edge
+       inside the reset and stays zero until the channel turns live. Before
+       that edge the FIFO's count is already zero, so no symbol is read.
+   * - 21, test enable of the event counter gate of channel 11 inverted
+     - In functional operation the gate then opens in every cycle, and the
+       counters add zero in a cycle without an event, so they count the
+       same and only power rises. In ``test_mode`` the gate follows its
+       functional enable, which again counts the same, and the RTL has no
+       scan chain through the counters. The bench cannot see a gated clock
+       inside the block.
+   * - 29, channel 3 term of ``frame_live`` in ``u_quad3``'s framer held
+       at 1
+     - Tokens enter the interleaver only for live channels, so a channel 3
+       token reaches the framer with ``live`` low only in the few cycles
+       after a disable or a mode change. The randomizer state and the
+       accumulator that it would write are reseeded or cleared while
+       ``live`` is low, which takes priority, and ``live`` stays low for the
+       1,024 cycles of the rebuild.
+   * - 97 (control), the packet writer's ``beat`` without reset
+     - ``beat`` is read only while a packet is open, or to hold a body entry
+       while the staging register is full. Both of these reset low, only a
+       first entry opens a packet, and it loads ``beat`` with 1 in the same
+       edge, so the value left from before the reset is never used.
 
 Limits
 ------
 
 The bench sees only the pins, so some rules are argued rather than measured.
+The idle trials see the feed gate and the quads' root gates only through the
+slot counts behind them. Whether an event counter or register gate closes
+cannot be seen at the pins, because the flops behind it keep their value
+either way, so only the idle power check measures those gates.
 The drain run places its 16 disables at different core cycles, but it cannot
 tell where each one falls in the symbol request round trip. Nulls between
 two real packets are kept out by the pacing, so only leading nulls and the
