@@ -302,8 +302,9 @@ Views
 
 ``make views`` writes the hand-off views of both levels into
 ``build/views/qam_bank/`` and ``build/views/qam_quad/`` from the routed
-databases. The quad's set holds the abstract and models that the block
-itself was built with, and the chip places only the block.
+databases. The quad's set holds the abstract and models that
+``quad-views`` wrote, which the block's flow and sign-off read, and the
+chip places only the block.
 
 .. list-table::
    :header-rows: 1
@@ -347,30 +348,38 @@ register that the committed constraints pick as the clock's mean arrival
 for each port budget (``-reference_pin``), so they are read with the
 block's netlist.
 
-The parasitics need no sign-off run. The flow's rules file is nominal, so
-the typical SPEF is the flow's own extraction, and the slow and fast files
-scale its resistance and capacitance. The factors are the spread of the
-kit's own maximum and minimum OpenRCX rules against its nominal ones. On
-the routed quad that sign-off run qam_quad-final-3 reads, those three rule
-sets give 714.61, 641.68 and 566.45 pF of net capacitance in all and
-4.879, 4.755 and 4.631 Mohm of summed resistance, so the slow corner takes
-1.114 on capacitance and 1.026 on resistance, and the fast corner 0.883 and
-0.974. Note that the kit's nominal set gives 2.6 times the capacitance of
-the flow's rules, which is why only its spread is used. Sign-off extracts
-its own parasitics and does not read these files.
+The parasitics need no sign-off run, because they are extracted the way
+sign-off extracts them. The flow's OpenRCX rules are nominal and give the
+typical SPEF, and the slow and fast files scale the coupling and ground
+capacitance by 1.12 and 0.88 and keep the resistance. On the routed quad of
+make-signoff-5 the slow, typical and fast files hold 272.47, 243.28 and
+214.08 pF of net capacitance and 4.742 Mohm of summed resistance at every
+corner, the same totals as sign-off's own files of that run. Sign-off
+extracts afresh and does not read these files.
 
-The timing models are written from the routed database with the tree built,
-without input drivers, since the chip supplies its own, and one corner to a
-session, because with several corners loaded every model would get the slow
-clock-to-output. They are written with the test controls free, so one model
-serves both modes. They carry no OCV derate, and a chip-level analysis
-applies its own: at the typical corner the quad's model and the routed quad
-agree within 0.026 ns with no derate on either side, where a derate of 5%
-would show about 0.1 ns. Each model lists ``VDD`` and ``VSS`` as plain inputs
-without timing, which a netlist without supply pins leaves open. The block's
-models are written on each corner's parasitics, while the quad's models,
-which the block itself was built with, use the nominal parasitics at every
-corner.
+The timing models are written from the routed database with the tree built
+and one corner to a session, because with several corners loaded every
+model would get the slow clock-to-output. Each corner's model reads that
+corner's SPEF above, at both levels. They are written without input
+drivers, since a driver's delay would count into every arc and the chip
+supplies its own. They are written with the test controls free, so one
+model serves both modes.
+
+Note that the models' setup, hold and clock tree arcs are single values,
+which do not follow the slew at the pin, while the output arcs follow the
+load. The quad's models are therefore written at the input slews that its
+own constraints give (an sg13g2_buf_4 at every input, for example 76 ps at
+``core_clk`` and 180 ps at ``test_mode`` at the slow corner), and the
+driver's delay is left out. The block's models are written with ideal
+input edges. Writing them at the slews of their own drivers brought
+``test_mode`` and ``core_rst_n`` from 0.04 to 0.014 ns at the slow corner,
+but put ``ts_ready`` 0.105 ns late, so we left them as they were.
+
+The models carry no OCV derate, and a chip-level analysis applies its own.
+With no derate on either side the quad's model and the routed quad agree
+within 0.014 ns at every corner, where a derate of 5% would show about
+0.1 ns. Each model lists ``VDD`` and ``VSS`` as plain inputs without
+timing, which a netlist without supply pins leaves open.
 
 Every view is read back by the tool that uses it, and ``make views`` fails
 on any error or warning there: LEF and Liberty by OpenROAD, which also
@@ -389,47 +398,18 @@ Timing models against the routed block
 
 ``make views`` times every port of each level twice at each corner, once on
 the routed netlist with its parasitics and once on its timing model, with
-the ``func`` clocks, every outside delay at zero, no uncertainty and the test
-controls free. Each figure is taken between a port and its own clock. The
-report is ``build/views/qam_bank_timing_model.txt`` and
-``build/views/qam_quad_timing_model.txt``. A positive difference means that
-the model asks more, or answers later, than the routed level.
+the ``func`` clocks and drivers, every outside delay at zero, no
+uncertainty and the test controls free. Each figure is taken between a port
+and its own clock, over every check that the port reaches, recovery and
+removal included. The report is ``build/views/qam_bank_timing_model.txt``
+and ``build/views/qam_quad_timing_model.txt``. A positive difference means
+that the model asks more, or answers later, than the routed level.
 
-The figures below come from ``make views`` on the routed databases of
-make-signoff-5. Each cell gives the largest difference over all ports, in
-ns, and the port that shows it.
-
-.. list-table:: ``qam_bank``, block model against the routed block with the quads as their models
-   :header-rows: 1
-
-   * - figure
-     - slow
-     - typical
-     - fast
-   * - setup at inputs
-     - +2.103 (``test_mode``; ``core_rst_n`` +2.098)
-     - +1.309 (``test_mode``)
-     - +0.869 (``test_mode``)
-   * - setup at inputs, other than ``core_rst_n`` and ``test_mode``
-     - +0.056 (``ts_data[28]``)
-     - +0.021 (``scan_in[12]``)
-     - -0.009 (``ts_chan[1]``)
-   * - hold at inputs
-     - +0.726 (``test_mode``)
-     - +0.346 (``test_mode``)
-     - +0.176 (``test_mode``)
-   * - hold at inputs, other than ``test_mode``
-     - -0.055 (``ts_data[20]``)
-     - -0.023 (``scan_en``)
-     - +0.008 (``ts_chan[1]``)
-   * - clock to output, latest
-     - +0.027 (``axi_rdata[16]``)
-     - +0.020 (``axi_rdata[16]``)
-     - +0.023 (``ts_ready``)
-   * - clock to output, earliest
-     - -0.029 (``scan_out[3]``)
-     - +0.017 (``axi_rdata[16]``)
-     - +0.021 (``ts_ready``)
+The figures below come from run views-models-1, which ran ``quad-views``
+and ``make views`` on the routed databases of make-signoff-5. Each cell
+gives the largest difference over all ports, in ns, and the port that shows
+it. The block's models were written with the quad models that the block was
+built with, those of release 1.0.
 
 .. list-table:: ``qam_quad``, quad model against the routed quad
    :header-rows: 1
@@ -439,21 +419,45 @@ ns, and the port that shows it.
      - typical
      - fast
    * - setup at inputs
-     - -0.170 (``scan_en``)
-     - +0.015 (``cfg_depth[0]``)
-     - +0.085 (``rst_n``)
+     - +0.014 (``test_mode``)
+     - +0.013 (``test_mode``)
+     - +0.011 (``test_mode``)
    * - hold at inputs
-     - -0.090 (``scan_in[0]``)
-     - -0.017 (``sym_data[3]``)
-     - -0.042 (``scan_en``)
+     - -0.012 (``smp_chan[1]``)
+     - -0.011 (``smp_chan[1]``)
+     - -0.011 (``test_mode``)
    * - clock to output, latest
-     - -0.190 (``sts_live[2]``)
-     - -0.026 (``smp_i[14]``)
-     - +0.047 (``sts_live[2]``)
+     - +0.001 (``sts_live[0]``)
+     - +0.001 (``sts_live[2]``)
+     - +0.001 (``sts_underrun[1]``)
    * - clock to output, earliest
-     - -0.170 (``sts_live[2]``)
-     - -0.026 (``smp_i[14]``)
-     - +0.040 (``scan_out[3]``)
+     - +0.001 (``sts_live[3]``)
+     - +0.001 (``sts_live[2]``)
+     - +0.001 (``smp_i[2]``)
+
+.. list-table:: ``qam_bank``, block model against the routed block with the quads as their models
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - setup at inputs
+     - +0.058 (``ts_data[28]``)
+     - +0.021 (``scan_in[13]``)
+     - -0.010 (``ts_data[1]``)
+   * - hold at inputs
+     - -0.056 (``ts_data[22]``)
+     - -0.023 (``scan_en``)
+     - +0.009 (``ts_data[1]``)
+   * - clock to output, latest
+     - +0.027 (``axi_rdata[24]``)
+     - +0.020 (``axi_rdata[16]``)
+     - +0.023 (``ts_ready``)
+   * - clock to output, earliest
+     - -0.030 (``scan_out[3]``)
+     - +0.017 (``axi_rdata[24]``)
+     - +0.022 (``ts_ready``)
 
 A few of the block's arcs at the slow corner, routed and modelled:
 
@@ -466,51 +470,56 @@ A few of the block's arcs at the slow corner, routed and modelled:
      - model (ns)
    * - ``smp0_req``
      - setup
-     - -1.869
-     - -1.833
+     - -1.862
+     - -1.826
    * - ``smp0_valid``
      - clock to output, latest
-     - 5.702
-     - 5.692
+     - 5.695
+     - 5.685
    * - ``axi_wdata[0]``
      - setup
-     - -2.147
      - -2.143
+     - -2.139
    * - ``axi_rdata[0]``
      - clock to output, latest
-     - 5.935
-     - 5.959
+     - 5.936
+     - 5.961
    * - ``ts_data[0]``
      - setup
-     - 0.270
-     - 0.317
+     - 0.271
+     - 0.321
    * - ``ts_ready``
      - clock to output, latest
-     - 3.032
+     - 3.033
      - 3.008
    * - ``core_rst_n``
      - setup
-     - 0.189
-     - 2.287
+     - 2.260
+     - 2.295
+   * - ``test_mode``
+     - setup
+     - 3.172
+     - 3.212
 
-The block's model follows the routed block within 0.03 ns on every output,
-within 0.06 ns on every other input, and is optimistic on no setup check by
-more than 0.009 ns. Its setup and hold at ``test_mode``, and its setup at
-``core_rst_n``, are up to 2.1 ns longer than the routed block's at the slow
-corner; both reach the quads' ``rst_n`` through the reset synchronizer's
-test bypass, and why the model's arcs differ there has not been read. This
-costs margin at those two pins and hides no miss. Its earliest clock to
-output is up to 0.029 ns early at the slow corner and 0.021 ns late at the
+The quad's model follows the routed quad within 0.014 ns at every port and
+corner. The block's model follows the routed block within 0.03 ns on every
+output and within 0.06 ns on every input, and is optimistic on no setup
+check by more than 0.010 ns. At the slow corner it asks about 0.04 ns more
+setup and 0.04 ns less hold than the routed block at most inputs, and the
+cause of that offset has not been read. Its earliest clock to
+output is up to 0.030 ns early at the slow corner and 0.022 ns late at the
 fast corner, and a hold check at the chip's receiving register is that much
-optimistic at the fast corner. The quad's model is close at the typical corner, where its
-parasitics are those of the routed quad, and optimistic at the slow corner
-by up to 0.19 ns on clock to output and 0.170 ns on setup, because it was
-written on the nominal parasitics. At the fast corner it asks up to
-0.042 ns too little hold and answers up to 0.040 ns late. The rerouted quad
-that qam_quad-final-3 signs off, with the views that quad-views wrote from
-it, gives the same figures within 0.005 ns. The block's
-figures do not contain this error, since both sides of the block's
-comparison see the quads through the same models.
+optimistic at the fast corner.
+
+Release 1.0 showed the block's model up to 2.1 ns pessimistic in setup at
+``test_mode`` and ``core_rst_n``. The model was right there. Both ports
+reach the recovery checks of the top's registers and, through the reset
+synchronizer's test bypass, the quads' ``rst_n``, which needs 2.2 ns of
+setup at the slow corner. The comparison took the first path group that
+the timer returned, which holds the recovery checks, and so missed the
+quads' setup on the routed side. It now takes the least slack of all
+groups, and the routed block needs 2.260 ns at ``core_rst_n`` where the
+release report showed 0.189 ns.
 
 The comparison times the block with the quads as their models. The
 project's flat checks (``checks/timing``) time the block with each quad's
@@ -529,8 +538,16 @@ design:
   quad through its timing model. An arc through a quad, such as a sample
   port's, carries the quad model's error of the table above besides the
   block model's own.
-* The quad's models use the nominal parasitics at every corner, which makes
-  them optimistic at the slow corner by up to the figures above.
+* The quad's models are exact at the slews of its own drivers, but in the
+  block its inputs see other slews, up to 1.05 ns at the slow corner
+  (``u_quad2/scan_en``), and the models' setup and hold arcs do not follow
+  them. At the slews that the routed block gives ``u_quad2`` at the slow
+  corner, the model asks less setup than the routed quad by up to 0.36 ns
+  (``scan_en``), 0.22 ns at ``sym_valid``, 0.14 ns at ``rst_n`` and
+  0.10 ns at ``smp_req``, and more hold by up to 0.27 ns, while its clock to
+  output is 0.017 ns late. The block's sign-off timing carries this error
+  into the quads. The flat checks do not, since they time the quads'
+  netlists.
 * The power figures (the workload power of 187.9 mW and the idle-power
   ratio), and the IR drop and the strap estimate built on them, are at the
   typical corner only. The memories enter them through their typical

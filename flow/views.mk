@@ -38,13 +38,13 @@ VIEWS_MEMORY_slow = $(VIEWS_SRAM)_slow_1p08V_125C
 VIEWS_MEMORY_typ = $(VIEWS_SRAM)_typ_1p20V_25C
 VIEWS_MEMORY_fast = $(VIEWS_SRAM)_fast_1p32V_m55C
 
-# Resistance and capacitance factors on the flow's nominal extraction, from
-# the kit's maximum and minimum OpenRCX rules against its nominal ones
-# (Integration notes, section Views).
+# Resistance and capacitance factors on the flow's nominal extraction, the
+# ones sign-off applies at each corner. quad-views writes the quad's models
+# on the same extractions.
 VIEWS_RC_RULES = $(VIEWS_PLATFORM)/rcx_patterns.rules
-VIEWS_RC_slow = 1.026 1.114
+VIEWS_RC_slow = 1.0 1.12
 VIEWS_RC_typ = 1.0 1.0
-VIEWS_RC_fast = 0.974 0.883
+VIEWS_RC_fast = 1.0 0.88
 
 VIEWS_RESULTS_qam_quad = $(VIEWS_QUAD_RESULTS)
 VIEWS_RESULTS_qam_bank = $(VIEWS_BANK_RESULTS)

@@ -17,14 +17,22 @@ foreach clock [all_clocks] {
     } else {
       set ends [list -from $clock -to $port]
     }
+    # One path comes back for each path group, and recovery and removal
+    # checks stand in a group of their own, which comes first. The port's
+    # figure is the least slack of them.
     set slacks {}
     foreach delay {max min} {
-      set path [find_timing_paths {*}$ends -path_delay $delay -group_path_count 1]
-      if {[llength $path]} {
-        lappend slacks [format %.4f [get_property [lindex $path 0] slack]]
-      } else {
-        lappend slacks -
+      set least -
+      foreach path [find_timing_paths {*}$ends -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$least eq "-" || $slack < $least} {
+          set least $slack
+        }
       }
+      if {$least ne "-"} {
+        set least [format %.4f $least]
+      }
+      lappend slacks $least
     }
     if {[lindex $slacks 0] ne "-"} {
       puts $report [join [list [get_full_name $port] [get_full_name $clock] $direction {*}$slacks] \t]

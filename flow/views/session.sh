@@ -14,4 +14,4 @@ if [ "$kind" = read ] && grep -n -i -E '^(\[?warning|\[?error)' "$log"; then
   echo "views: $(basename "$log" .log) has warnings or errors, see $log"
   exit 1
 fi
-grep -E '^(lef|liberty|annotation|constraints|layout|netlist) ' "$log" || true
+grep -E '^(lef|liberty|annotation|constraints|layout|netlist|slews) ' "$log" || true
