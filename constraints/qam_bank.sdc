@@ -94,6 +94,16 @@ if {$mode eq "flow"} {
   set_false_path -from [get_ports {scan_en test_mode}]
 }
 
+# The flow's reading also holds test_mode low. Every path that only
+# test_mode opens runs from a pin that shift mode holds constant: the reset
+# synchronizers' bypass from core_rst_n, axi_rst_n and ts_rst_n, and the
+# clock gates' test enables. Left free, the bypass from core_rst_n to the
+# quads' rst_n pins was timed at the functional period and stopped the
+# setup repair at every stage (RSZ-0062) on paths that sign-off never times.
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # boundary
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -61,12 +61,17 @@ export PDN_TCL = $(BANK_FLOW)/pdn.tcl
 # whose delay moved by 0.5 ns between the flow's parasitics and sign-off's.
 # The block's repairs use buf_2 and up.
 export DONT_USE_CELLS += sg13g2_buf_1
-# Timing-driven placement stops in the resizer on this block (RSZ-2008,
-# wire step options empty), so the placer works on wire length and the
-# repair after legalization takes care of timing.
 export PRE_GLOBAL_PLACE_TCL = $(BANK_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/place.tcl
 export PLACE_DENSITY = 0.55
+# The placer works on wire length, and the repair after legalization takes
+# care of timing, as in the quad. Timing-driven placement stops in the
+# resizer's rebuffering with RSZ-2008 (wire step options empty), which the
+# tool calls an internal error of its algorithm. The first time it was a
+# register file net whose 11 loads still sat on one point at 63% overflow.
+# With the timing-driven rounds moved to 30% and 15% overflow one placement
+# went through (worst setup before repair +0.83 ns against -1.06 ns), and the
+# next, with one fence changed, stopped on u_axi/core_up at 15%.
 export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(BANK_FLOW)/adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/repair.tcl
@@ -92,19 +97,15 @@ export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.04
-# The route ECO's skew trim takes each quad's clock pin as late as this at
-# the slow corner on the extracted wires (seconds, before the 5% late
-# derate), so that the quads' registers fall inside the top's spread: 1.785
-# ns with the derate, under the quad's budget of 1.8 ns to its pin.
-export BANK_QUAD_PIN_GOAL = 1.70e-9
 
 # Routing
-# The repair on global route guides is left out. The route ECO repairs
-# slew, capacitance, setup and hold on the extracted wires instead, and in
-# the first full run with the gated RTL the incremental global route after
-# the guide repair's 109 buffers stopped with GRT-0116, where the first
-# global route had ended with no overflow.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew, capacitance, setup and hold on the global route's
+# guides, as the quad does, so the route ECO only corrects. In the first
+# full run with the gated RTL the incremental global route after that
+# repair's 109 buffers stopped with GRT-0116. Its repair then chased the
+# test bypass from core_rst_n to the quads' rst_n pins, which sign-off
+# never times; with test_mode held low in the flow's reading (constraints)
+# the repair takes about 25 buffers and the incremental route ends clean.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/antennas.tcl
