@@ -325,10 +325,9 @@ stages long. Each quad pin faces a packet buffer across a 28 um channel,
 and the memory blocks Metal1 to Metal4 over the spine's whole width, so the
 branch goes round it: one stage beside the root, one at the mouth of the
 channel 15 um clear of the memory's edge, and one beside the pin in the
-channel. The four branches are mirror images, about 1.2 mm each. Delay
-cells may go ahead of a branch's first stage to keep each pin at the mean
-arrival that the tree builder gave the four pins; none was needed in
-bank-route-2 (pins within 0.03 ns of that mean by estimate).
+channel. The four branches are mirror images, about 1.2 mm each, and buf_8
+delay buffers go ahead of a branch's first stage until its pin is within
+about 0.05 ns of the latest of the four.
 
 The tree's nets are routed without the builder's non-default rule (double
 spacing). Over a packet buffer only TopMetal1 runs upright. In the first
@@ -367,11 +366,30 @@ follow the tree:
   placement estimate, and in bank-route-2 a buf_16 net running 1.26 mm
   across a packet buffer to a leaf buffer also clocked two registers, one
   of them at 168.6 ps of slew at the typical corner once routed.
-* The tree builder balances gated branches against free ones only coarsely,
-  and some event counter gates came out 0.2 to 0.4 ns after the mean of the
-  top's registers. The clock input of every gate that is more than 0.15 ns
-  late moves up the tree, one buffer level for each 0.2 ns, where the parent
-  net has room under the fanout limit.
+* The top's registers are balanced to the quads' registers. The tree
+  builder balances with its own delay model and the quads' insertion delay
+  from their views, and on make-signoff-5's placement it left the top's
+  registers at 3.62 to 4.56 ns at the slow corner by estimate, mean
+  4.21 ns, while the quads' registers came at about 3.7 to 3.9 ns. The event
+  counter branches were latest, 0.2 to 0.5 ns after the others, because a
+  gated branch is a gate and three buffer levels deep where a free leaf is
+  one. The goal of every group of top registers is the quads' registers:
+  the mean arrival of the four quad pins plus the midpoint of the minimum
+  and maximum clock tree path that the quad's slow view gives (2.19 and
+  2.38 ns). A group is the branch below a clock gate, a leaf of the free
+  tree, or a leaf inside a gated branch. Each group whose mean arrival is
+  more than 0.05 ns off its goal has its input moved to the buffer output,
+  in the same clock domain, whose arrival brings it nearest, among those
+  within 400 um with room under the fanout limit and only where the move
+  at least halves the error. The latency balancer's delay lines offer a
+  tap every 0.1 ns. Each tap takes one new load per pass, a move that left
+  its group further off is undone, and six passes alternate between gates
+  and free leaves and the leaves inside gated branches. The step then
+  checks that ``core_clk`` still reaches every register of the top.
+* The core reset synchronizer sits in the register file's fence. Placed by
+  its input pin at the foot of the spine, its two flops had a tree branch
+  of their own there, 0.5 ns later than the band's registers, which no tap
+  within reach could correct.
 * The ``axi_clk`` tree is balanced to its ``core_clk`` partners. A buf_8 at
   the pin drives the 2 mm wire along the north margin, and dlygate4sd2 cells
   stand just ahead of the tree's root, added one at a time while the worst

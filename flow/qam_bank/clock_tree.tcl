@@ -339,6 +339,9 @@ proc size_clock_buffers {limit} {
       }
     }
   }
+  # The resizer's next edit stops with EST-0104 unless the estimate is
+  # taken again after the last swap
+  estimate_parasitics -placement
   puts "clock: $sized tree buffers sized up for slew"
 }
 
@@ -385,91 +388,6 @@ proc branch_sinks {gate} {
     }
   }
   return $sinks
-}
-
-# The tree builder balances gated branches against free ones only coarsely.
-# With the event counters and CHAN_CFG behind gates of their own, the
-# branches of some gates came out up to 0.6 ns later than the top's mean
-# arrival at the slow corner, which took the flat block's skew over 0.8 ns.
-# Each gate whose sinks arrive more than 0.15 ns after the mean of the top's
-# core_clk sinks has its clock input moved up the tree, one buffer level for
-# each 0.2 ns it is late, as far as the parent nets have room under the
-# fanout limit, or two levels at once where the parent is full.
-proc lift_gated_branches {} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set arrival [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    dict set arrival [get_full_name $pin] [dict get $corners slow]
-  }
-  set top {}
-  dict for {name time} $arrival {
-    if {![string match u_quad* $name]} {
-      lappend top $time
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
-  set lifted 0
-  foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-      continue
-    }
-    set times {}
-    foreach sink [branch_sinks $gate] {
-      if {[dict exists $arrival $sink]} {
-        lappend times [dict get $arrival $sink]
-      }
-    }
-    if {[llength $times] == 0} {
-      continue
-    }
-    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-    set levels [expr {int(round($late / 0.2e-9))}]
-    if {$late < 0.15e-9 || $levels < 1} {
-      continue
-    }
-    set moved 0
-    set clock [$gate findITerm CLK]
-    while {$moved < $levels} {
-      set net [$clock getNet]
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        break
-      }
-      set parent [[$driver findITerm A] getNet]
-      set step 1
-      if {[net_loads $parent] >= 8 && $moved + 1 < $levels} {
-        set above [net_driver $parent]
-        if {$above ne "" && [string match sg13g2_buf_* [[$above getMaster] getName]]} {
-          set parent [[$above findITerm A] getNet]
-          set step 2
-        }
-      }
-      if {[net_loads $parent] >= 8} {
-        break
-      }
-      # Through the timer's own commands, so that the parasitics estimate
-      # follows the change (an odb reconnect leaves it inconsistent, EST-0104)
-      set pin "[get_full_name [sta::find_instance [$gate getName]]]/CLK"
-      disconnect_pin [$net getName] $pin
-      connect_pin [$parent getName] $pin
-      incr moved $step
-    }
-    if {$moved > 0} {
-      puts [format "clock: %s %.3f ns late, moved up %d of %d levels" [$gate getName] [expr {$late * 1e9}] $moved $levels]
-      incr lifted
-    }
-  }
-  puts "clock: $lifted gated branches moved up the tree"
-
-  # The resizer's next edit stops with EST-0104 unless the estimate is
-  # taken again first
-  estimate_parasitics -placement
 }
 
 # The tree builder gives the AXI tree's root 16 branches, twice the
@@ -621,10 +539,9 @@ proc quad_arrival {quad corner} {
 # width, so the branch goes round it: one stage beside the root at the
 # block centre, one at the mouth of the channel just clear of the memory's
 # edge, and one beside the pin in the channel. No stage drives more than
-# about 1 mm. The pins keep the arrival that the tree builder gave them
-# from the quads' insertion delay: delay cells go ahead of a branch's first
-# stage while that brings its pin nearer to the mean of the four arrivals
-# that the tree builder made.
+# about 1 mm. Delay buffers go ahead of a branch's first stage while that
+# brings its pin nearer to the latest of the four, and the top's registers
+# are then balanced to the quads (balance_branches).
 proc build_quad_branches {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -642,11 +559,6 @@ proc build_quad_branches {} {
     if {[[$inst getMaster] getName] eq "qam_quad"} {
       lappend quads $inst
     }
-  }
-  estimate_parasitics -placement
-  set target 0.0
-  foreach quad $quads {
-    set target [expr {$target + [quad_arrival $quad slow] / [llength $quads]}]
   }
 
   # Off the leaves. Buffers left without a load go at the end of the
@@ -705,8 +617,11 @@ proc build_quad_branches {} {
   }
   estimate_parasitics -placement
 
-  # Delay cells ahead of each branch, while they bring its pin nearer to
-  # the target
+  # Delay buffers ahead of each branch, while they bring its pin nearer to
+  # the latest pin. The north branches are about 0.15 ns slower than the
+  # south ones on some placements, which the tree builder's mean hid. A
+  # buf_8 adds about 0.1 ns, where a dlygate4sd1 added 0.22 ns.
+  set target [tcl::mathfunc::max {*}[lmap quad $quads { quad_arrival $quad slow }]]
   foreach quad $quads {
     set name [$quad getName]
     set first [$block findInst [dict get $first_stage $name]]
@@ -717,7 +632,7 @@ proc build_quad_branches {} {
     while {$added < 12 && $error < 0} {
       set feed [[$first findITerm A] getNet]
       set cell [insert_buffer -net [$feed getName] -load_pins [get_pins [$first getName]/A] \
-        -buffer_cell sg13g2_dlygate4sd1_1 -location $location \
+        -buffer_cell sg13g2_buf_8 -location $location \
         -buffer_name ${name}_clk_delay_$added -net_name ${name}_clk_delay_$added]
       mark_clock_nets $cell
       estimate_parasitics -placement
@@ -734,7 +649,7 @@ proc build_quad_branches {} {
       set error $trial
       incr added
     }
-    puts [format "clock: %s on its own branch with %d delay cells, %.3f ns from the tree's mean of %.3f ns" \
+    puts [format "clock: %s on its own branch with %d delay cells, %.3f ns from the latest pin at %.3f ns" \
       $name $added [expr {$error * 1e9}] [expr {$target * 1e9}]]
   }
 }
@@ -826,202 +741,287 @@ proc isolate_register_sinks {span} {
   puts "clock: $isolated long tree nets with registers split"
 }
 
-# Skew trim on the extracted tree (route ECO, first pass)
-#
-# In make-signoff-4 the flat core_clk skew was 1.29 ns at the slow corner
-# against 0.8 ns. Read on the extracted wires, the sixteen event counter
-# branches arrived 0.25 to 0.5 ns after the median of the top's sinks and
-# four CHAN_CFG branches 0.15 ns after it: lift_gated_branches had placed
-# them on placement estimates, and routed they came out later. The quads'
-# clock pins, at 1.38 to 1.46 ns, put the quads' registers 0.2 ns ahead of
-# the top's earliest ones. Here the arrivals are read on the first route's
-# extraction at the slow corner, as the flat check reads them.
-
-# Late arrival of core_clk at one pin at the slow corner, or "" where the
-# clock does not reach it. The timer's paths must be up to date.
-proc slow_arrival {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    return ""
+# Insertion delay inside a quad at the slow corner, as its view gives it:
+# the midpoint of the clock pin's minimum and maximum clock tree path
+proc quad_internal_delay {} {
+  set lib [file join $::env(QUAD_ABSTRACT) qam_quad_slow.lib]
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set paths {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $type;" $text]
+    set rise [string first "cell_rise" $text $start]
+    if {$start < 0 || $rise < 0 || ![regexp -start $rise {values\("([0-9.]+)"\)} $text -> value]} {
+      error "clock: no $type rise in $lib"
+    }
+    lappend paths $value
   }
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2 * 1e-9}]
+}
+
+# Slow arrival at a cell pin of the core_clk tree on the present estimate,
+# or "" where core_clk does not reach it. Tree buffers carry escaped
+# slashes in their names, so the pin is found on the timer's instance.
+proc core_arrival {inst port} {
+  set instance [sta::find_instance [$inst getName]]
+  if {$instance eq "NULL" || $instance eq ""} {
+    error "clock: no instance [$inst getName] in the timer"
+  }
+  set found ""
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin port_name] eq $port} {
+      set found $pin
+    }
+  }
+  $pins finish
+  if {$found eq ""} {
+    error "clock: no pin $port on [$inst getName]"
+  }
+  set arrivals [::clock_arrival::at_vertex [lindex [$found vertices] 0] rise]
   if {![dict exists $arrivals core_clk slow]} {
     return ""
   }
   return [dict get $arrivals core_clk slow]
 }
 
-# Median slow arrival of the top's own register clock pins
-proc top_median_arrival {} {
-  set top {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    set name [get_full_name $pin]
-    if {[string match u_quad* $name] || [string match u_pbuf* $name]} {
-      continue
-    }
-    lappend top [dict get $corners slow]
-  }
-  set sorted [lsort -real $top]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-# Nets of the ungated core_clk tree: from the port through buffers and
-# delay cells, stopping at clock gates, inverters, registers and macros
-proc free_tree_nets {} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm core_clk]
-  set nets [list [$port getNet]]
-  set found [dict create]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $found [$net getName]]} {
-      continue
-    }
-    dict set found [$net getName] $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-        continue
-      }
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-# Each clock gate whose sinks arrive on average more than the tolerance
-# after the top's median, or more than early (seconds) before it, has its
-# clock input moved to the net of the ungated core_clk tree whose driver's
-# arrival takes off the offset most nearly, going no more than 0.1 ns past
-# it: the gate's own ancestors, or any other net of the free tree, since
-# every one carries the same clock.
-# Nets at the fanout limit of 8 are passed over. The new wire to the gate
-# is not in the extraction, so only drivers within 200 um of the gate count.
-proc trim_gated_branches {tolerance early} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  sta::worst_slack_cmd max
-  set median [top_median_arrival]
-  # Free tree nets with room, their driver's place and arrival
-  set candidates {}
-  foreach net [free_tree_nets] {
+# The clock gate above a tree net, or "free" for the ungated tree
+proc net_domain {net} {
+  for {set depth 0} {$depth < 60} {incr depth} {
     set driver [net_driver $net]
-    if {$driver eq "" || [net_loads $net] >= 8} {
-      continue
+    if {$driver eq ""} {
+      return free
     }
     set master [[$driver getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-      continue
+    if {$master eq "sg13g2_slgcp_1"} {
+      return [$driver getName]
     }
-    set output [slow_arrival "[$driver getName]/X"]
-    if {$output eq ""} {
-      continue
+    if {![string match sg13g2_buf_* $master]} {
+      return free
     }
-    lassign [[$driver findITerm X] getAvgXY] found x y
-    lappend candidates [list $net $x $y $output]
+    set net [[$driver findITerm A] getNet]
   }
-  set moves {}
-  foreach gate [$block getInsts] {
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-      continue
-    }
-    set times {}
-    foreach sink [branch_sinks $gate] {
-      set time [slow_arrival $sink]
-      if {$time ne ""} {
-        lappend times $time
-      }
-    }
-    if {[llength $times] == 0} {
-      continue
-    }
-    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $median}]
-    if {$late < $tolerance && $late > -$early} {
-      continue
-    }
-    set at [slow_arrival "[$gate getName]/CLK"]
-    set own [[$gate findITerm CLK] getNet]
-    lassign [[$gate findITerm CLK] getAvgXY] found gx gy
-    set best ""
-    set best_error [expr {abs($late)}]
-    set best_gain 0
-    foreach candidate $candidates {
-      lassign $candidate net x y output
-      if {[$net getName] eq [$own getName]} {
-        continue
-      }
-      if {(abs($x - $gx) + abs($y - $gy)) / double($dbu) > 200} {
-        continue
-      }
-      set gain [expr {$at - $output}]
-      if {$gain * $late <= 0 || abs($gain) > abs($late) + 0.1e-9} {
-        continue
-      }
-      if {abs($late - $gain) < $best_error} {
-        set best $net
-        set best_error [expr {abs($late - $gain)}]
-        set best_gain $gain
-      }
-    }
-    if {$best ne ""} {
-      lappend moves [list $gate $best $late $best_gain]
-    } else {
-      puts [format "clock: %s %.3f ns off the median, no free tree net within reach" \
-        [$gate getName] [expr {$late * 1e9}]]
-    }
-  }
-  foreach move $moves {
-    lassign $move gate parent late gain
-    set pin "[get_full_name [sta::find_instance [$gate getName]]]/CLK"
-    disconnect_pin [[[$gate findITerm CLK] getNet] getName] $pin
-    connect_pin [$parent getName] $pin
-    puts [format "clock: %s %.3f ns off the median of %.3f ns, clock taken from %s (arrival %.3f ns earlier)" \
-      [$gate getName] [expr {$late * 1e9}] [expr {$median * 1e9}] [$parent getName] [expr {$gain * 1e9}]]
-  }
-  puts "clock: [llength $moves] gated branches trimmed on the extracted tree"
+  error "clock: tree deeper than 60 levels above [$net getName]"
 }
 
-# Buffers ahead of each quad's clock pin, beside it in the channel, while
-# the pin stays at or before the goal (seconds, slow corner, without the
-# derates). The goal sits under the quad's budget of 1.8 ns to the pin
-# with the late derate of 5%.
-proc delay_quad_pins {goal} {
+# Whether a tree net lies below the given cell
+proc net_below {net inst} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {$driver eq $inst} {
+      return 1
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# The tree builder balances with its own delay model, and on the first
+# placements of this RTL it put the top's registers 0.1 to 0.4 ns after the
+# quads' registers, the event counter branches latest and with the widest
+# spread. So every group of top registers moves along the tree until its
+# mean arrival meets the quads' registers: each quad pin's arrival plus the
+# insertion delay inside the quad that its slow view gives. A group is the
+# branch below a top clock gate, a leaf of the free tree, or a leaf inside
+# a gated branch. The group's input goes to the buffer output, in its own
+# clock domain, whose arrival brings the group nearest its goal, among those
+# with room under the fanout limit of 8 and within 400 um, where it at least
+# halves the error. The root's delay line offers a tap every 0.1 ns. A tap
+# takes one new load a pass, because each load delays it, a move that left
+# its group further from the goal is undone, and the passes repeat on the
+# new estimate.
+proc balance_branches {tolerance passes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  foreach quad [$block getInsts] {
-    if {[[$quad getMaster] getName] ne "qam_quad"} {
-      continue
-    }
-    set name [$quad getName]
-    set pin "$name/core_clk"
-    lassign [[$quad findITerm core_clk] getAvgXY] found px py
-    set location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
-    set before [quad_arrival $quad slow]
-    set arrival $before
-    set added 0
-    while {$added < 8 && $arrival < $goal} {
-      set net [[$quad findITerm core_clk] getNet]
-      set cell [insert_buffer -net [$net getName] -load_pins [get_pins $pin] \
-        -buffer_cell sg13g2_buf_8 -location $location \
-        -buffer_name ${name}_clk_trim_$added -net_name ${name}_clk_trim_$added]
-      mark_clock_nets $cell
-      set trial [quad_arrival $quad slow]
-      if {$trial > $goal} {
-        remove_axi_delay [$block findInst [get_full_name $cell]]
-        break
+  set internal [quad_internal_delay]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set pins {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "qam_quad"} {
+        lappend pins [quad_arrival $inst slow]
       }
-      set arrival $trial
-      incr added
     }
-    puts [format "clock: %s pin from %.3f to %.3f ns with %d buffers (goal %.3f ns)" $name \
-      [expr {$before * 1e9}] [expr {$arrival * 1e9}] $added [expr {$goal * 1e9}]]
+    set goal [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $internal}]
+    set arrival [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+      set name [get_full_name $pin]
+      if {![string match u_quad* $name] && [dict exists $corners slow]} {
+        dict set arrival $name [dict get $corners slow]
+      }
+    }
+    if {$pass == 1} {
+      set sink_count [dict size $arrival]
+    }
+
+    # Taps: buffer outputs of the core_clk tree, by clock domain
+    set taps [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [net_loads $net] >= 8} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]
+          || [string match *_clk_branch_* [$net getName]] || [string match *_clk_delay_* [$net getName]]} {
+        continue
+      }
+      set time [core_arrival $driver X]
+      if {$time eq ""} {
+        continue
+      }
+      lassign [[$driver findITerm X] getAvgXY] found x y
+      dict lappend taps [net_domain $net] [list $net $driver $time $x $y]
+    }
+
+    # Groups: {instance, its clock input, its registers}. Odd passes move
+    # the gates and the free leaves, even passes the leaves inside gated
+    # branches, so that no register is moved twice in one pass.
+    set groups {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] && [[$inst findITerm A] getNet] ne "NULL"} {
+        set gated [expr {[net_domain [[$inst findITerm A] getNet]] ne "free"}]
+        if {$gated != ($pass % 2 == 0)} {
+          continue
+        }
+      }
+      if {$master eq "sg13g2_slgcp_1"} {
+        if {$pass % 2 == 0} {
+          continue
+        }
+        set input [$inst findITerm CLK]
+        set sinks [branch_sinks $inst]
+      } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"
+                && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
+        set input [$inst findITerm A]
+        set sinks {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+              && ![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks [string map {\\ {}} "[[$iterm getInst] getName]/CLK"]
+          }
+        }
+      } else {
+        continue
+      }
+      set times {}
+      foreach sink $sinks {
+        if {[dict exists $arrival $sink]} {
+          lappend times [dict get $arrival $sink]
+        }
+      }
+      if {[llength $times] == 0 || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend groups [list $inst $input $mean $sinks]
+    }
+
+    # The furthest groups choose their taps first
+    set groups [lsort -real -decreasing -index 4 [lmap group $groups {
+      list {*}$group [expr {abs([lindex $group 2] - $goal)}]
+    }]]
+    set moved 0
+    set moves {}
+    set used [dict create]
+    set spread {}
+    foreach group $groups {
+      lassign $group inst input mean sinks distance_to_goal
+      lappend spread $mean
+      set late [expr {$mean - $goal}]
+      if {abs($late) < $tolerance} {
+        continue
+      }
+      set net [$input getNet]
+      set domain [net_domain $net]
+      set now [core_arrival $inst [[$input getMTerm] getName]]
+      if {$now eq "" || ![dict exists $taps $domain]} {
+        continue
+      }
+      set want [expr {$now - $late}]
+      lassign [$input getAvgXY] found ix iy
+      set best ""
+      set best_error [expr {abs($late) / 2}]
+      foreach tap [dict get $taps $domain] {
+        lassign $tap tap_net tap_driver time x y
+        set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
+        if {$distance > 400 || $tap_net eq $net || [dict exists $used [$tap_net getName]]
+            || [net_loads $tap_net] >= 8 || [net_below $tap_net $inst]} {
+          continue
+        }
+        # About 0.1 ns of wire over 400 um on a buf_8
+        set error [expr {abs($time + 0.25e-12 * $distance - $want)}]
+        if {$error < $best_error} {
+          set best $tap_net
+          set best_error $error
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      dict set used [$best getName] 1
+      # The estimate is taken again before anything reads it
+      $input disconnect
+      $input connect $best
+      lappend moves [list $input $net $sinks [expr {abs($late)}]]
+      incr moved
+    }
+
+    # A move that left its group further from the goal is undone
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set now [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+      if {[dict exists $corners slow]} {
+        dict set now [get_full_name $pin] [dict get $corners slow]
+      }
+    }
+    set undone 0
+    foreach move $moves {
+      lassign $move input old sinks before
+      set times {}
+      foreach sink $sinks {
+        if {[dict exists $now $sink]} {
+          lappend times [dict get $now $sink]
+        }
+      }
+      if {[llength $times] == [llength $sinks]
+          && abs([tcl::mathop::+ {*}$times] / [llength $times] - $goal) <= $before} {
+        continue
+      }
+      $input disconnect
+      $input connect $old
+      incr undone
+    }
+    set least [tcl::mathfunc::min {*}$spread]
+    set most [tcl::mathfunc::max {*}$spread]
+    puts [format "clock: balance pass %d, goal %.3f ns, %d groups at %.3f to %.3f ns, %d moved, %d of them back" \
+      $pass [expr {$goal * 1e9}] [llength $groups] [expr {$least * 1e9}] [expr {$most * 1e9}] $moved $undone]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set reached 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {![string match u_quad* [get_full_name $pin]] && [dict exists $corners slow]} {
+      incr reached
+    }
+  }
+  if {$reached != $sink_count} {
+    error "clock: core_clk reaches $reached of the top's $sink_count sinks after the balance"
   }
 }

@@ -75,7 +75,13 @@ set band_height [expr {$band_top - $band_bottom}]
 set density $::floorplan(fence_density)
 
 # TS ingress against the west side of the band, where its bus leaves the
-# mid channel, and the register file with its counters beside it
+# mid channel, and the register file with its counters beside it. The
+# packet writer shares the ingress fence. Left outside, its cells went into
+# the 10 um gap between the two fences, and legalization after the global
+# route's repair then moved them up to 200 um, with its state flops' nets at
+# 0.2 pF. The core reset synchronizer joins the register file's fence.
+# Placed by its input pin at the foot of the spine, it had a tree branch of
+# its own there, 0.5 ns later than the band's registers.
 set ingress [unit_cells $::floorplan(ingress_units)]
 set ingress_east [expr {$west + [cell_area $ingress] / ($density * $band_height)}]
 fence ingress [list $west $band_bottom $ingress_east $band_top] $ingress
