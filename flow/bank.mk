@@ -51,23 +51,30 @@ bank-grt: bank-cts
 
 # The first detailed route, then the route ECO in two passes, each in a
 # session of its own (flow/qam_bank/route_eco.tcl): slew, capacitance and
-# setup on the first route, then hold on the first pass's route. The second
-# pass writes the block's 5_2_route.odb again, and the flow's fill follows.
-# The first route is kept as 5_2_route_first.odb. The ECO runs again
-# whenever the first route is newer than its stamp. When a pass's
-# incremental route fails, the pass runs once more with every signal wire
-# taken out and the block routed again.
+# setup on the first route in mode func, then hold on the first pass's
+# route in the flow's reading. The second pass writes the block's
+# 5_2_route.odb again, and the flow's fill follows. The first route is kept
+# as 5_2_route_first.odb. The ECO runs again whenever the first route is
+# newer than its stamp. When a pass's incremental route fails, the pass
+# runs once more with every signal wire taken out and the block routed
+# again. After each pass, flow/qam_bank/eco_report.tcl extracts its route
+# and sets the pass's predicted slacks and clock arrivals against it
+# (5_2_route_eco_PASS_report.log).
 BANK_ECO = $(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/qam_bank/route_eco.tcl
 bank_eco_pass = BANK_ECO_PASS=$(1) BANK_ECO_INPUT=$(2) BANK_ECO_OUTPUT=$(3) $(BANK_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_$(1) \
   || { echo "bank: the incremental route of ECO pass $(1) failed, routing every net again"; \
        BANK_ECO_REROUTE=all BANK_ECO_PASS=$(1) BANK_ECO_INPUT=$(2) BANK_ECO_OUTPUT=$(3) \
        $(BANK_ECO) RUN_LOG_NAME_STEM=5_2_route_eco_$(1)_all; }
+bank_eco_report = BANK_ECO_PASS=$(1) BANK_ECO_OUTPUT=$(2) $(BANK_ORFS) run \
+  RUN_SCRIPT=$(BANK_ROOT)/flow/qam_bank/eco_report.tcl RUN_LOG_NAME_STEM=5_2_route_eco_$(1)_report
 bank-route: bank-cts
 	$(BANK_ORFS) $(BANK_RESULTS)/5_2_route.odb
 	if [ ! -f $(BANK_RESULTS)/5_2_route_eco.done ] || [ $(BANK_RESULTS)/5_2_route.odb -nt $(BANK_RESULTS)/5_2_route_eco.done ]; then \
 	  cp $(BANK_RESULTS)/5_2_route.odb $(BANK_RESULTS)/5_2_route_first.odb && \
 	  { $(call bank_eco_pass,setup,5_2_route_first.odb,5_2_route_setup.odb); } && \
+	  $(call bank_eco_report,setup,5_2_route_setup.odb) && \
 	  { $(call bank_eco_pass,hold,5_2_route_setup.odb,5_2_route.odb); } && \
+	  $(call bank_eco_report,hold,5_2_route.odb) && \
 	  touch $(BANK_RESULTS)/5_2_route_eco.done; \
 	fi
 	$(BANK_ORFS) route

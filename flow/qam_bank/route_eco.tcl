@@ -10,9 +10,13 @@
 # that course when the incremental route fails. BANK_ECO_PASS names the
 # pass (setup, then hold), and BANK_ECO_INPUT and BANK_ECO_OUTPUT its
 # databases in the results folder.
+
+# The database without the flow's SDC, which eco.tcl reads in the pass's
+# own mode
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(BANK_ECO_INPUT) 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(BANK_ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
