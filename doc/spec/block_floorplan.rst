@@ -380,8 +380,8 @@ follow the tree:
   tree, or a leaf inside a gated branch. Each group whose mean arrival is
   more than 0.05 ns off its goal has its input moved to the buffer output,
   in the same clock domain, whose arrival brings it nearest, among those
-  within 400 um with room under the fanout limit and only where the move
-  at least halves the error. The latency balancer's delay lines offer a
+  within 400 um (1 mm where nothing nearer serves) with room under the
+  fanout limit, and only where the move at least halves the error. The latency balancer's delay lines offer a
   tap every 0.1 ns. Each tap takes one new load per pass, a move that left
   its group further off is undone, and six passes alternate between gates
   and free leaves and the leaves inside gated branches. The step then
@@ -450,8 +450,10 @@ stage. The quads' chains pass through the block as RTL wiring.
 Placement and repair
 --------------------
 
-Global placement runs without timing weights, because the timing-driven
-mode stopped in the resizer on this design (RSZ-2008). Two steps follow it
+Global placement runs without timing weights, as in the quad. The
+timing-driven mode stops in the resizer's rebuffering with RSZ-2008, which
+the tool calls an internal error of its algorithm, on different nets of
+different placements (run bank-tree-1). Two steps follow it
 before repair. The placer pulls a port buffer with a single load towards
 that load, which for the quads' scan ports is 3 mm from the pin, so every
 port buffer is moved back beside its pin and repair buffers the wire behind
@@ -465,7 +467,11 @@ setup is repaired. Timing repair strings its own buffers into chains along
 the long nets up the spine, so we remove every such buffer that drives
 nothing but the next one, restore slew and capacitance, and repair setup
 again before the final legalization. Hold is left for the repair after the
-tree is built.
+tree is built, which works with propagated clocks, and the repair on the
+global route's guides follows. The flow's reading of the constraints holds
+``test_mode`` low, because the test bypass from ``core_rst_n`` to the quads'
+``rst_n`` pins, which sign-off never times, stopped each of these repairs
+on the block (run bank-tree-1).
 
 Configuration buses
 -------------------
@@ -481,18 +487,15 @@ drives the long wire.
 Route ECO
 ---------
 
-The flow's repair on the global route's guides is left out, because its
-incremental route stopped make-signoff-3 with GRT-0116, and the ECO below
-does that repair on extracted wires. Run in the session of the first
-detailed route, the ECO's second route crashed in the detailed router's pin
-access twice (make-signoff-3, and bank-route-2 with 664 touched nets), so
-each pass of the ECO is a session of its own on the routed database
-(``flow/qam_bank/route_eco.tcl``, run by ``bank-route`` in
-``flow/bank.mk``). Loaded fresh, the same database and the same 664 nets
-routed to zero violations (bank-route-2). Should a pass's incremental route
-still fail, ``bank-route`` runs that pass again with every signal wire
-taken out and the block routed again from new guides, as the quad's ECO
-does.
+The flow repairs slew, capacitance, setup and hold on the global route's
+guides, and the route ECO corrects what the routed wires change. Run in the
+session of the first detailed route, the ECO's second route crashed in the
+detailed router's pin access twice (make-signoff-3, and bank-route-2 with
+664 touched nets), so each pass of the ECO is a session of its own on the
+routed database (``flow/qam_bank/route_eco.tcl``, run by ``bank-route`` in
+``flow/bank.mk``). Should a pass's incremental route fail, ``bank-route``
+runs that pass again with every signal wire taken out and the block routed
+again from new guides, as the quad's ECO does.
 
 Repair before routing works on estimated wires. In make-signoff-2 the routed
 block then missed setup by 0.126 ns through chains of buf_1 fanout buffers
@@ -501,55 +504,61 @@ and the capacitance limit on two configuration nets. The route step
 therefore ends with a repair on the routed block's own parasitics
 (``flow/qam_bank/eco.tcl``):
 
-#. Each corner is extracted as sign-off extracts it, in a session of its
-   own so that extraction does not take the router's minimum-area patches
-   off the wires that the incremental route keeps, the slow one with 12%
+#. Each corner is extracted as sign-off extracts it, the slow one with 12%
    more capacitance than the kit's nominal rules and the fast one with 12%
-   less, and read from a SPEF of its own. On nominal capacitance alone the
-   ECO had passed a setup path that sign-off read at -0.21 ns (run
-   bank-eco-1). The constraints are read with the tree built.
-#. The ``core_clk`` tree is trimmed on the extracted wires at the slow
-   corner, for the flat skew limit of 0.8 ns. Routed, the event counter
-   branches of make-signoff-4 arrived 0.2 to 0.5 ns after the median of the
-   top's registers, and the quads' registers, with the quad pins at 1.38 to
-   1.46 ns, before the top's earliest. Every clock gate whose registers
-   arrive on average more than 0.05 ns after that median, or more than
-   0.15 ns before it, has its clock input moved to another net of the
-   ungated tree (any net there carries the same clock): the one whose
-   driver's arrival takes off the offset most nearly, going no more than
-   0.1 ns past it, with room under the fanout limit and its driver within
-   200 um of the gate. Then buf_8 cells go in beside each quad pin, one at
-   a time, while the pin stays at or before 1.70 ns (1.785 ns with the 5%
-   late derate, under the pin budget of 1.8 ns). On the first route of
-   make-signoff-5 this moved 23 gates and put three buffers ahead of each
-   quad pin, and took the top's registers from 3.70 to 4.75 ns down to 3.70
-   to 4.39 ns in the flow's reading without the derate. The moved gates'
-   new wires are not in that extraction, and the timer takes a changed
-   net's load from the library's wire load model, so routed, the counter
-   branches came out 0.1 to 0.2 ns later than the trim had them.
-#. The ``axi_clk`` delay is set on the extracted wires. Each step takes
-   whichever move lowers the worst offset between an AXI register and its
-   ``core_clk`` partner over both corners more: a dlygate4sd2 added next
-   to the tree's root (or one removed, where the AXI tree is late), or one
-   delay cell traded between dlygate4sd2 and dlygate4sd1, which have one
-   size and differ by about 0.08 ns at the slow corner. On the routed block
-   of run bank-eco-1 the offsets were centred at 0.61 ns at the slow corner
-   before, with 0.65 ns the worst, and two added cells brought the worst to
-   0.12 ns.
-#. The first pass repairs slew and capacitance with 20% to spare and
-   setup with 0.1 ns, and routes. The second pass extracts that route and
-   repairs hold with 0.1 ns to spare, and routes again, so the hold repair
-   is the last change and reads every net as routed. The packet buffers
-   ask 0.35 ns of hold at their data pins. In one pass, a net that the
-   slew repair had split kept the first route's parasitics of the whole
-   net in the timer, and a scan path that the hold repair read at
-   +0.23 ns missed by 0.067 ns at sign-off once routed (bank-route-2).
-#. Only new and resized cells move in legalization.
+   less, each in a session of its own. In one shared session the second
+   corner's factor applied on top of the first, and the fast corner came
+   out at 0.786 of nominal (run bank-eco-2). Extraction also takes the
+   router's minimum-area patches off the wires of the database it reads,
+   which the incremental route keeps, so it never runs in the ECO's own
+   session. On nominal capacitance alone the ECO had passed a setup path
+   that sign-off read at -0.21 ns (run bank-eco-1).
+#. Every net keeps its extraction, and every net that the ECO changes is
+   timed on an estimate from its pins' placement. Without that, the timer
+   took a changed net's load from the library's wire load model
+   (EST-0027), and a development run of make-signoff-5 read +0.110 ns on
+   the FIFO path where sign-off read -0.256 ns. The resizer estimates the
+   nets it changes. A net changed by a plain netlist command is estimated
+   by the ECO. The estimator starts right before the first resizer
+   command, because a netlist edit between ``estimate_parasitics`` and the
+   next resizer command stops that command with EST-0104.
+#. The first pass reads the constraints in mode func, sets the ``axi_clk``
+   delay on the extracted wires, and repairs slew and capacitance with 20%
+   to spare and setup with 0.1 ns. Each AXI step takes whichever move lowers
+   the worst offset between an AXI register and its ``core_clk`` partner
+   over both corners more: a dlygate4sd2 added next to the tree's root (or
+   one removed, where the AXI tree is late), or one delay cell traded
+   between dlygate4sd2 and dlygate4sd1, which differ by about 0.08 ns at
+   the slow corner.
+#. The second pass extracts the first pass's route and repairs hold with
+   0.1 ns to spare in the flow's reading, whose hold checks are the union
+   of those of func and shift, so that the hold repair is the last change
+   and reads every net as routed. The packet buffers ask 0.35 ns of hold
+   at their data pins.
+#. Only new and resized cells move in legalization, which moved one new
+   buffer by 0.33 mm in a trial. Every touched net is then estimated again
+   from where its pins stand, and the repair runs again while the pass's
+   worst slack stays more than 0.02 ns under its margin, three rounds at
+   most.
 #. Every net whose pins changed, or whose cells moved or changed type, loses
-   its wires. The global router routes those nets again from their old
-   guides, and the detailed router routes them, with every other wire left
-   as the first route laid it. Antenna repair follows, as in the first
-   route.
+   its wires and is routed again, with every other wire left as the first
+   route laid it. On a routed block ``repair_timing`` switches to routed
+   parasitics and its own incremental route already takes the wires off
+   the nets it changes (373 of 753 touched nets in bank-eco-2's hold pass),
+   which the log counts apart. Antenna repair follows.
+#. After each pass, ``flow/qam_bank/eco_report.tcl`` extracts the pass's
+   route and sets the pass's predicted slacks and clock arrivals against
+   it. On make-signoff-5's first route the clock sinks below touched clock
+   nets came within -0.058 to +0.038 ns of the prediction and the 20 worst
+   hold endpoints within 0.018 ns, while two FIFO nets into the packet
+   writer, routed 1.5 times their estimated length, came 0.13 and 1.12 ns
+   under it (run bank-eco-2).
+
+The ECO no longer trims the clock tree. Before the balance at the tree
+stage it moved late gated branches and delayed the quad pins on the first
+route's extraction, where the moved gates' new wires were not drawn, and
+routed they came out 0.1 to 0.2 ns later than the trim had them
+(make-signoff-5).
 
 Placed timing
 -------------

@@ -134,7 +134,12 @@ proc report_transfer {stage} {
 # A buffer put into the tree: both its nets are clock nets. insert_buffer
 # appends a number to the name it is given and returns the instance.
 proc mark_clock_nets {instance} {
-  set inst [[ord::get_db_block] findInst [get_full_name $instance]]
+  set name [get_full_name $instance]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    # Inside a module whose name holds a bus index, the database escapes it
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     error "clock: no buffer [get_full_name $instance] after insertion"
   }
@@ -839,8 +844,8 @@ proc net_below {net inst} {
 # branch below a top clock gate, a leaf of the free tree, or a leaf inside
 # a gated branch. The group's input goes to the buffer output, in its own
 # clock domain, whose arrival brings the group nearest its goal, among those
-# with room under the fanout limit of 8 and within 400 um, where it at least
-# halves the error. The root's delay line offers a tap every 0.1 ns. A tap
+# with room under the fanout limit of 8 and within 400 um, or 1 mm where
+# nothing nearer does, and only where it at least halves the error. The root's delay line offers a tap every 0.1 ns. A tap
 # takes one new load a pass, because each load delays it, a move that left
 # its group further from the goal is undone, and the passes repeat on the
 # new estimate.
@@ -956,19 +961,24 @@ proc balance_branches {tolerance passes} {
       set want [expr {$now - $late}]
       lassign [$input getAvgXY] found ix iy
       set best ""
-      set best_error [expr {abs($late) / 2}]
-      foreach tap [dict get $taps $domain] {
-        lassign $tap tap_net tap_driver time x y
-        set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
-        if {$distance > 400 || $tap_net eq $net || [dict exists $used [$tap_net getName]]
-            || [net_loads $tap_net] >= 8 || [net_below $tap_net $inst]} {
-          continue
+      foreach reach {400 1000} {
+        set best_error [expr {abs($late) / 2}]
+        foreach tap [dict get $taps $domain] {
+          lassign $tap tap_net tap_driver time x y
+          set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
+          if {$distance > $reach || $tap_net eq $net || [dict exists $used [$tap_net getName]]
+              || [net_loads $tap_net] >= 8 || [net_below $tap_net $inst]} {
+            continue
+          }
+          # About 0.1 ns of wire for each 400 um on a buf_8
+          set error [expr {abs($time + 0.25e-12 * $distance - $want)}]
+          if {$error < $best_error} {
+            set best $tap_net
+            set best_error $error
+          }
         }
-        # About 0.1 ns of wire over 400 um on a buf_8
-        set error [expr {abs($time + 0.25e-12 * $distance - $want)}]
-        if {$error < $best_error} {
-          set best $tap_net
-          set best_error $error
+        if {$best ne ""} {
+          break
         }
       }
       if {$best eq ""} {

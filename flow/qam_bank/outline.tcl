@@ -96,7 +96,8 @@ set ::floorplan(u_quad3) [list [um $east_x] [um $south_y] R180]
 # Units by instance name, and the spacing rules for their placement
 set ::floorplan(sram) RM_IHPSG13_1P_1024x64_c2_bm_bist
 set ::floorplan(band_units) {u_ts_ingress u_fifo_reader u_packet_writer u_port0 u_port1 g_feed* u_registers u_counters}
-set ::floorplan(ingress_units) {u_ts_ingress u_fifo_reader u_packet_writer}
+set ::floorplan(ingress_units) {u_ts_ingress u_fifo_reader}
+set ::floorplan(writer_units) {u_packet_writer}
 set ::floorplan(register_units) {u_registers u_counters u_core_reset}
 set ::floorplan(axi_units) {u_axi}
 set ::floorplan(band_min) 150.0

@@ -75,19 +75,23 @@ set band_height [expr {$band_top - $band_bottom}]
 set density $::floorplan(fence_density)
 
 # TS ingress against the west side of the band, where its bus leaves the
-# mid channel, and the register file with its counters beside it. The
-# packet writer shares the ingress fence. Left outside, its cells went into
-# the 10 um gap between the two fences, and legalization after the global
-# route's repair then moved them up to 200 um, with its state flops' nets at
-# 0.2 pF. The core reset synchronizer joins the register file's fence.
+# mid channel, and the register file with its counters beside it, with room
+# between them for the packet writer at the band's density. The writer has
+# no fence: with only the 10 um gap between the two fences, its cells were
+# placed in that gap and legalization after the global route's repair moved
+# them up to 200 um, with its state flops' nets at 0.2 pF. In a fence of
+# its own, 41 um wide over the band's height, the placement missed setup by
+# 2.2 ns before repair, and in the ingress fence the writer was 0.5 ns
+# short after the tree on the written pointers that the feeds read. The core reset synchronizer joins the register file's fence.
 # Placed by its input pin at the foot of the spine, it had a tree branch of
 # its own there, 0.5 ns later than the band's registers.
 set ingress [unit_cells $::floorplan(ingress_units)]
 set ingress_east [expr {$west + [cell_area $ingress] / ($density * $band_height)}]
 fence ingress [list $west $band_bottom $ingress_east $band_top] $ingress
+set writer_room [expr {[cell_area [unit_cells $::floorplan(writer_units)]] / ($density * $band_height)}]
 
 set registers [unit_cells $::floorplan(register_units)]
-set registers_west [expr {$ingress_east + $::floorplan(halo)}]
+set registers_west [expr {$ingress_east + $writer_room + 2 * $::floorplan(halo)}]
 set registers_east [expr {$registers_west + [cell_area $registers] / ($density * $band_height)}]
 fence registers [list $registers_west $band_bottom $registers_east $band_top] $registers
 

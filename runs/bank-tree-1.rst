@@ -1,0 +1,138 @@
+bank-tree-1: the block's repair stages and its clock tree at the tree stage
+==========================================================================
+
+Development runs of the block's flow on the RTL of commit 503369c (the
+packet writer's decoded entry kind and staging enable), from synthesis to
+global route, at four to six threads, with the quad models of run
+views-models-1. They decided where the block repairs timing, why two stops
+of make-signoff-5's flow happened, and how the top's clock tree is
+balanced. They are judged at placement, the tree and global route. No
+detailed route of these runs is a sign-off.
+
+Timing-driven placement
+-----------------------
+
+make-signoff-5 placed with ``GPL_TIMING_DRIVEN = 0`` because the resizer
+stopped with RSZ-2008. The stop repeats on this RTL:
+
+.. code-block:: text
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO GPL-0101]    Iter: 234, overflow: 0.633, keep resizer changes at: 1
+   [CRITICAL RSZ-2008] buffering pin u_registers/_4509_/Y: wire step options empty
+
+The resizer's rebuffering trace at that pin (``set_debug_level RSZ
+rebuffer 3``) shows eleven of its 22 loads on one point, with the driver's
+fanout limit of 8, and no buffer option for the wire step that the
+rebuffering chose from its smallest buffer. The tool's own source calls an
+empty set there an internal error of the algorithm. With the timing-driven
+rounds moved to 30% and 15% overflow
+(``-timing_driven_net_reweight_overflow {30 15}``) one placement went
+through, with the worst setup slack before repair at +0.83 ns against
+-1.06 ns on wire length alone and +0.87 ns after it. The next placement,
+with one fence changed, stopped the same way on ``u_axi/core_up`` at 15%
+overflow. Timing-driven placement therefore stays off, and the block
+repairs setup after legalization, after the tree with propagated clocks and
+on the global route's guides, as the quad does.
+
+Repair on the guides
+--------------------
+
+The repair on the guides was left out after make-signoff-3, whose
+incremental route after 109 buffers stopped with GRT-0116. With the repair
+back on this RTL, the worst setup path on the guides was the test bypass
+from ``core_rst_n`` through the core reset synchronizer's mux to every
+quad's ``rst_n`` (-0.14 ns, RSZ-0062), timed at the functional period in
+the flow's reading, where the test controls are free. Sign-off never times
+it: mode func holds ``test_mode`` low, and mode shift holds ``core_rst_n``
+high. The same path had stopped the route ECO's setup repair in
+make-signoff-5. The flow's reading now holds ``test_mode`` low too. Every
+path that only ``test_mode`` opens starts at a pin that shift mode holds
+constant (the reset bypasses and the clock gates' test enables), so no
+path that sign-off times is lost. The repair on the guides then inserts 23
+to 26 buffers for slew and capacitance, and its incremental routes end
+without overflow in every run below.
+
+Clock tree
+----------
+
+At make-signoff-5's tree stage the top's registers came at 3.62 to 4.56 ns
+at the slow corner on the placement estimate, mean 4.21 ns, with the event
+counter branches latest (4.09 to 4.56 ns). The quads' registers, from
+their pins' arrival and the insertion delay inside the quad that the new
+slow view gives (2.19 to 2.38 ns), came at about 3.67 to 3.91 ns. The
+tree builder balances with its own delay model, and a counter branch is a
+gate and three buffer levels deep where a free leaf is one. The lift of
+late gates by whole buffer levels, which the flow had, left the counters
+0.3 ns late on this RTL's first placement (dev9: top registers 3.54 to
+4.32 ns).
+
+The balance that replaced it moves every group of top registers (a gated
+branch, a free leaf, a leaf inside a gated branch) to the tap of the same
+clock domain that brings the group's mean to the quads' registers
+(``balance_branches`` in ``flow/qam_bank/clock_tree.tcl``). Its first form
+had two faults. It took a tap below the moving buffer itself, which cut 66
+registers off the clock (the step now checks that ``core_clk`` reaches
+every register), and with taps up to 1 mm away and every group moving at
+once it did not converge (groups at 2.95 to 4.35 ns in the fifth pass). A
+tap now takes one new load a pass, taps lie within 400 um, and a move that
+leaves its group further off is undone. Two of the top's registers, the
+core reset synchronizer at the foot of the spine beside its pin, had a
+tree branch of their own 0.5 ns late and no tap within reach; they now sit
+in the register file's fence. The quad pins came 0.15 ns apart on one
+placement, north against south, and get buf_8 delay buffers (0.1 ns each)
+up to the latest pin, where one dlygate4sd1 had added 0.22 ns.
+
+Results
+-------
+
+Slow corner, placement estimates at the tree, the guides' estimate at
+global route. Flat skew at the tree is the spread over the top's registers
+and the quads' registers as their views give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup after placement repair
+     - top registers at the tree
+     - quad pins
+     - flat skew at the tree
+     - setup, hold at the tree
+     - setup after global route
+   * - make-signoff-5 (d3ebd61)
+     - +0.27 ns
+     - 3.62 to 4.56 ns
+     - 1.48 to 1.54 ns
+     - 0.94 ns
+     - -0.19, -0.07 ns
+     - -1.03 ns, no repair
+   * - dev9 (lift, flow reading with test controls free)
+     - +0.12 ns
+     - 3.54 to 4.32 ns
+     - 1.47 to 1.50 ns
+     - 0.78 ns
+     - +0.08, -0.09 ns
+     - -0.14 ns (core_rst_n bypass)
+   * - dev10b (balance, test_mode held low)
+     - +0.06 ns
+     - 3.67 to 4.25 ns
+     - 1.53 to 1.68 ns
+     - 0.59 ns
+     - +0.48, -0.16 ns
+     - -0.16 ns
+   * - dev10c (and quad pins to the latest)
+     - +0.06 ns
+     - 3.55 to 4.17 ns
+     - 1.54 to 1.57 ns
+     - 0.62 ns
+     - +0.50, -0.17 ns
+     - -1.91 ns (see below)
+
+In dev10c the guides' estimate put the packet writer's ``beat[0]`` net at
+0.22 pF. Its cells had been placed in the 10 um gap between the ingress and
+register file fences, and the legalization after the repair on the guides
+moved them up to 200 um. The packet writer now shares the ingress fence.
+
+Not run on these databases: detailed routing, the route ECO, sign-off, the
+project's clock tree check on extracted wires.
