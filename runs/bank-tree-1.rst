@@ -129,10 +129,92 @@ and the quads' registers as their views give them.
      - +0.50, -0.17 ns
      - -1.91 ns (see below)
 
+   * - dev12 (packet writer in room of its own between the fences)
+     - +0.08 ns
+     - 3.65 to 4.50 ns
+     - 1.51 to 1.58 ns
+     - 0.80 ns
+     - +0.84, +0.03 ns
+     - +0.12 ns
+   * - dev12b (dev12's placement, taps up to 1 mm)
+     - +0.08 ns
+     - 3.59 to 4.32 ns
+     - 1.51 to 1.58 ns
+     - 0.72 ns
+     - +0.80, +0.02 ns
+     - -0.05 ns
+
 In dev10c the guides' estimate put the packet writer's ``beat[0]`` net at
 0.22 pF. Its cells had been placed in the 10 um gap between the ingress and
 register file fences, and the legalization after the repair on the guides
-moved them up to 200 um. The packet writer now shares the ingress fence.
+moved them up to 200 um. In the ingress fence (dev11) the writer missed
+setup by 0.47 ns after the tree on the written pointers that the feeds
+read, and in a fence of its own, 41 um wide over the band's height, the
+placement missed by 2.2 ns before repair. The flow now leaves room for it
+between the two fences at the band's density, without a fence (dev12).
+
+The balance does not yet meet its goal on every placement. In dev12 four
+``CHAN_CFG`` branches stayed at 4.47 to 4.50 ns, 0.6 ns late, because no
+tap within 400 um lay early enough, and with taps up to 1 mm (dev12b) the
+latest register was a free leaf of the register file at 4.32 ns, whose
+leaf buffer had taps 0.1 mm away at 3.6 ns that the step did not take; why
+has not been read. The flat skew at the tree stage came to 0.59 to 0.80 ns
+against the 0.6 ns aimed at, and make-signoff-5's tree to 0.94 ns.
 
 Not run on these databases: detailed routing, the route ECO, sign-off, the
 project's clock tree check on extracted wires.
+
+Route, route ECO and sign-off's timing on dev10b
+-------------------------------------------------
+
+dev10b (the balance with undo, quad pins brought to the latest by one
+dlygate4sd1, the packet writer still unfenced in the 10 um gap) was routed
+(24.7 minutes at five threads, zero violations), put through both passes of
+the route ECO of run bank-eco-2 without its skew trims, finished, and then
+judged by ``signoff run --only`` with the timing, electrical and layout
+checks that need no DRC deck, and by the project's clock tree check.
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.082396 ns, u_quad2/sts_rebuild[0]
+         to g_feed[2].u_feed/pending[3]$_DFF_PN0_/D; 1 of 9040 endpoints miss
+   PASS  clocks, electrical, sdc, constrained, exceptions, corners,
+         parasitics, routing, antenna, placement
+   CHECK clock_tree FAIL func_slow_1p08V_125C: skew 0.9420 ns over 0.8
+
+The ECO's own report had predicted exactly that endpoint at -0.082 ns.
+Hold passes at +0.077 ns. The FIFO path of make-signoff-5 is gone. The new
+worst path starts at a quad's status output, which the quad's new slow
+model puts 0.2 ns later than release 1.0's, and runs through eight levels
+of the feed's logic.
+
+.. list-table:: Clock tree check, slow corner, sign-off's extraction
+   :header-rows: 1
+
+   * - sinks
+     - make-signoff-5
+     - dev10b
+   * - quad pins
+     - 1.70 to 1.77 ns (after the ECO's delay)
+     - 1.28 and 1.35 ns north, 1.56 and 1.60 ns south
+   * - top registers
+     - 3.89 to 4.77 ns
+     - 3.91 to 4.50 ns
+   * - flat skew (slow, typical, fast)
+     - 0.883, 0.605, 0.406 ns
+     - 0.942, 0.577, 0.383 ns
+   * - worst AXI and core pair
+     - 0.099 ns
+     - 0.377 ns (limit 0.3)
+
+The top's own spread fell from 0.88 to 0.59 ns, but the quad pins, which
+the placement estimate had within 0.15 ns of each other with the south
+ones later, came out 0.3 ns apart with the north ones earlier, and the
+north quads' registers set the earliest sink. The route ECO's first pass
+now brings every quad pin to within 0.05 ns of the latest on the
+extracted wires (``align_quad_pins``), a correction by buffers ahead of
+each branch whose nets the ECO times on estimates. The AXI pairs spread
+over 0.48 ns at the slow corner, as the balance moved register file
+leaves, and the ECO's AXI delay left them centred 0.13 ns off; that was
+not read further.

@@ -212,3 +212,33 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - 0
      - 545,683
+   * - bank-eco-2 (make-signoff-5's first route)
+     - qam_bank
+     - 715b2e6
+     - route ECO, both passes
+     - +0.051 (fresh extraction, not sign-off)
+     - 0
+     - +0.048
+     - 0
+     - 0 (router)
+     - not read
+   * - bank-tree-1, dev10b
+     - qam_bank
+     - fa4dd31 (flow)
+     - route ECO, sign-off timing only
+     - -0.082
+     - -0.082
+     - +0.077
+     - 0
+     - 0 (router)
+     - 548,020
+   * - bank-tree-1, dev12
+     - qam_bank
+     - cb88674
+     - global route
+     - +0.12 (guides)
+     - 0
+     - -0.26 (guides)
+     - 0
+     - not run
+     - 549,731

@@ -39,6 +39,40 @@ Every open item stands in `signoff/pending`. Records of the runs are in
 development run after it that points at the cause of both timing misses
 (the route ECO times the nets it changes by the wire load model).
 
+### Since release 1.0
+
+The work towards release 1.1 goes at the causes that make-signoff-5's
+records name. No `make signoff` has run it yet, so the figures below are
+from development runs and sign-off runs of single checks, and the tables
+further down stay with make-signoff-5.
+
+* The packet writer's staging was changed after the RTL freeze (decoded
+  entry kind, staging data loaded whenever the register is empty). The
+  FIFO to packet writer path no longer exists, and on the synthesized
+  netlist the worst path into the staging data is 2.93 ns against 8.90 ns.
+  Its plan review is in `doc/design_review.rst` (rows P1 to P3).
+* The bench's `drain` run ends with four idle trials that catch the feed
+  gate held open: 27 of 30 mutants and 19 of 20 in control logic (run
+  mutants-m, commit 9b8ac64), against the bar of 26.
+* The block repairs setup and hold after the tree and on the global
+  route's guides again. The flow's reading of the constraints holds
+  `test_mode` low, because the test bypass to the quads' `rst_n`, which
+  sign-off never times, stopped those repairs. Timing-driven placement
+  stays off: the resizer stops in it with RSZ-2008 on different nets of
+  different placements (run bank-tree-1).
+* The top's clock tree is balanced to the quads' registers at the tree
+  stage instead of trimmed in the route ECO: 0.59 to 0.80 ns of flat skew
+  at the tree stage by estimate on four placements, against 0.94 ns for
+  make-signoff-5's tree (run bank-tree-1).
+* The route ECO times every net it changes on an estimate instead of the
+  wire load model, and reports its predictions against a fresh extraction
+  (run bank-eco-2). In development run dev10b the ECO predicted -0.082 ns
+  of setup at its worst endpoint and sign-off's timing check read
+  -0.0824 ns.
+* The quad's timing models are written on each corner's own extraction,
+  and follow the routed quad within 0.014 ns at every corner (run
+  views-models-1).
+
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
 | make-signoff-5 (d3ebd61, release 1.0) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup -0.007 ns (1 endpoint), hold +0.060 ns; mutants 25 of 30; one stale pending row (clocks) | clock tree (skew 0.883 ns) and flat timing (setup -0.007 ns) fail; idle power (10.96%), EM, IR split, outline, scan shift, four-state and reference pass |
@@ -75,7 +109,7 @@ specification's uncertainty, on sign-off's own extraction.
 | top size | about 12,000 cells | 22,849 synthesized (quads as black boxes) | make-signoff-5, d3ebd61 | over plan |
 | scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | make-signoff-5, d3ebd61 | met |
 | reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | make-signoff-5, d3ebd61 | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30, passes; block 25 of 30 (control group passes), the five survivors argued in `signoff/pending` | make-signoff-5, d3ebd61 | block open |
+| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30, passes; block 25 of 30 in make-signoff-5 (control group passes); block 27 of 30 and 19 of 20 on the present RTL and bench | make-signoff-5, d3ebd61; mutants-m, 9b8ac64 | met on the present commit, not yet in a `make signoff` |
 | coverage | 90% of lines and branches | both levels pass | make-signoff-5, d3ebd61 | met |
 | DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | make-signoff-5, d3ebd61 | met |
 | electrical | Liberty and SDC limits | both levels pass | make-signoff-5, d3ebd61 | met |
@@ -107,7 +141,9 @@ netlists, SPEF and the SDC of each mode, for both levels) are built by
 consumers; they are released with the open items above, which
 `doc/integration.rst` and `signoff/pending` list. The block's timing model
 follows the routed block within 0.06 ns at every port except `test_mode`
-and `core_rst_n`, where it is pessimistic by up to 2.1 ns in setup. The port record
+and `core_rst_n`, where the comparison read it pessimistic by up to 2.1 ns
+in setup; run views-models-1 found that a fault of the comparison, which
+took the first path group's path only. The port record
 (`doc/port_record.rst`) gives the synthesized area of both kits from the
 same run.
 
