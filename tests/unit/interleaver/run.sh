@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${INTERLEAVER_BUILD:-/var/cache/guadalupe/interleaver}
+build=${INTERLEAVER_BUILD:-$root/build/unit/interleaver}
 seed=${SEED:-1}
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then

@@ -6,7 +6,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${QUAD_BUILD:-/var/cache/guadalupe/quad}
+build=${QUAD_BUILD:-$root/build/unit/quad}
 seed=${SEED:-1}
 steps=("$@")
 if [ ${#steps[@]} -eq 0 ]; then
