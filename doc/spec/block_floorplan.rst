@@ -380,8 +380,9 @@ follow the tree:
   tree, or a leaf inside a gated branch. Each group whose mean arrival is
   more than 0.05 ns off its goal has its input moved to the buffer output,
   in the same clock domain, whose arrival brings it nearest, among those
-  within 400 um (1 mm where nothing nearer serves) with room under the
-  fanout limit, and only where the move at least halves the error. The latency balancer's delay lines offer a
+  within 400 um with room under the fanout limit, and only where the move
+  at least halves the error. Taps up to 1 mm away came out late once
+  routed (run bank-tree-1). The latency balancer's delay lines offer a
   tap every 0.1 ns. Each tap takes one new load per pass, a move that left
   its group further off is undone, and six passes alternate between gates
   and free leaves and the leaves inside gated branches. The step then
@@ -554,11 +555,20 @@ therefore ends with a repair on the routed block's own parasitics
    writer, routed 1.5 times their estimated length, came 0.13 and 1.12 ns
    under it (run bank-eco-2).
 
-The ECO no longer trims the clock tree. Before the balance at the tree
-stage it moved late gated branches and delayed the quad pins on the first
-route's extraction, where the moved gates' new wires were not drawn, and
-routed they came out 0.1 to 0.2 ns later than the trim had them
-(make-signoff-5).
+The ECO no longer moves the top's gated branches. Before the balance at
+the tree stage it moved late gated branches and delayed the quad pins on
+the first route's extraction, where the moved gates' new wires were not
+drawn, and routed they came out 0.1 to 0.2 ns later than the trim had them
+(make-signoff-5). One correction stays, for the quad pins, whose branches
+the placement estimate does not see as they route: in run bank-tree-1
+(dev10b) the pins were within 0.15 ns of each other by estimate, and
+extracted they spread over 0.3 ns, the north ones early, which alone took
+the flat skew to 0.94 ns. The first pass therefore puts buf_8 cells beside
+each quad pin while that brings the pin nearer to its goal on the
+extracted wires: the top registers' mean arrival less the insertion delay
+inside the quad from its slow view, and never later than 1.70 ns (1.785 ns
+with the 5% late derate, under the pin budget of 1.8 ns). The nets it
+changes are timed on estimates like every other change of the ECO.
 
 Placed timing
 -------------

@@ -844,8 +844,9 @@ proc net_below {net inst} {
 # branch below a top clock gate, a leaf of the free tree, or a leaf inside
 # a gated branch. The group's input goes to the buffer output, in its own
 # clock domain, whose arrival brings the group nearest its goal, among those
-# with room under the fanout limit of 8 and within 400 um, or 1 mm where
-# nothing nearer does, and only where it at least halves the error. The root's delay line offers a tap every 0.1 ns. A tap
+# with room under the fanout limit of 8 and within 400 um, and only where it
+# at least halves the error. Taps up to 1 mm away (dev12b) came out late
+# once routed, the latest register 0.3 ns after its estimate. The root's delay line offers a tap every 0.1 ns. A tap
 # takes one new load a pass, because each load delays it, a move that left
 # its group further from the goal is undone, and the passes repeat on the
 # new estimate.
@@ -961,24 +962,19 @@ proc balance_branches {tolerance passes} {
       set want [expr {$now - $late}]
       lassign [$input getAvgXY] found ix iy
       set best ""
-      foreach reach {400 1000} {
-        set best_error [expr {abs($late) / 2}]
-        foreach tap [dict get $taps $domain] {
-          lassign $tap tap_net tap_driver time x y
-          set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
-          if {$distance > $reach || $tap_net eq $net || [dict exists $used [$tap_net getName]]
-              || [net_loads $tap_net] >= 8 || [net_below $tap_net $inst]} {
-            continue
-          }
-          # About 0.1 ns of wire for each 400 um on a buf_8
-          set error [expr {abs($time + 0.25e-12 * $distance - $want)}]
-          if {$error < $best_error} {
-            set best $tap_net
-            set best_error $error
-          }
+      set best_error [expr {abs($late) / 2}]
+      foreach tap [dict get $taps $domain] {
+        lassign $tap tap_net tap_driver time x y
+        set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
+        if {$distance > 400 || $tap_net eq $net || [dict exists $used [$tap_net getName]]
+            || [net_loads $tap_net] >= 8 || [net_below $tap_net $inst]} {
+          continue
         }
-        if {$best ne ""} {
-          break
+        # About 0.1 ns of wire over 400 um on a buf_8
+        set error [expr {abs($time + 0.25e-12 * $distance - $want)}]
+        if {$error < $best_error} {
+          set best $tap_net
+          set best_error $error
         }
       }
       if {$best eq ""} {
@@ -1033,5 +1029,56 @@ proc balance_branches {tolerance passes} {
   }
   if {$reached != $sink_count} {
     error "clock: core_clk reaches $reached of the top's $sink_count sinks after the balance"
+  }
+}
+
+# The quad pins again, on the extracted wires of the first route (route
+# ECO, first pass). The placement estimate does not see how the four
+# branches route: in development run dev10b the pins were within 0.15 ns by
+# estimate, and extracted the north pins came at 1.28 and 1.35 ns and the
+# south ones at 1.56 and 1.60 ns, with the top's registers at 3.91 to
+# 4.50 ns, which took the flat skew to 0.94 ns. Each pin gets buf_8 cells
+# beside it, as long as that brings it nearer to its goal: the top
+# registers' mean arrival less the insertion delay inside the quad from
+# its slow view, and never later than the limit, which keeps the pin inside
+# its budget of 1.8 ns with the 5% late derate.
+proc align_quad_pins {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {![string match u_quad* [get_full_name $pin]] && [dict exists $corners slow]} {
+      lappend times [dict get $corners slow]
+    }
+  }
+  set goal [expr {min($limit, [tcl::mathop::+ {*}$times] / [llength $times] - [quad_internal_delay])}]
+  foreach quad [$block getInsts] {
+    if {[[$quad getMaster] getName] ne "qam_quad"} {
+      continue
+    }
+    set name [$quad getName]
+    set pin "$name/core_clk"
+    lassign [[$quad findITerm core_clk] getAvgXY] found px py
+    set location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    set before [quad_arrival $quad slow]
+    set arrival $before
+    set added 0
+    while {$added < 8 && $arrival < $goal} {
+      set net [[$quad findITerm core_clk] getNet]
+      set cell [insert_buffer -net [$net getName] -load_pins [get_pins $pin] \
+        -buffer_cell sg13g2_buf_8 -location $location \
+        -buffer_name ${name}_clk_align_$added -net_name ${name}_clk_align_$added]
+      mark_clock_nets $cell
+      set trial [quad_arrival $quad slow]
+      if {abs($trial - $goal) > abs($arrival - $goal)} {
+        remove_axi_delay [$block findInst [get_full_name $cell]]
+        break
+      }
+      set arrival $trial
+      incr added
+    }
+    puts [format "clock: %s pin from %.3f to %.3f ns with %d buffers (goal %.3f ns)" $name \
+      [expr {$before * 1e9}] [expr {$arrival * 1e9}] $added [expr {$goal * 1e9}]]
   }
 }

@@ -162,6 +162,14 @@ check_placement
 if {$pass eq "setup"} {
   est::estimate_parasitics_cmd detailed_routing ""
   est::set_parasitics_src placement
+  # Quad pins to the top's registers on the extracted wires, no later than
+  # 1.70 ns, which with the 5% late derate stays under the pin budget of
+  # 1.8 ns (flow/qam_bank/clock_tree.tcl)
+  set pins_now [net_pins]
+  align_quad_pins 1.70e-9
+  estimate_nets [changed_nets $pins_now]
+  clock_report aligned
+
   set pins_now [net_pins]
   tune_axi_delay
   estimate_nets [changed_nets $pins_now]
