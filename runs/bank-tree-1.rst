@@ -218,3 +218,18 @@ each branch whose nets the ECO times on estimates. The AXI pairs spread
 over 0.48 ns at the slow corner, as the balance moved register file
 leaves, and the ECO's AXI delay left them centred 0.13 ns off; that was
 not read further.
+
+dev12b, routed
+--------------
+
+dev12b (taps up to 1 mm) was routed to zero violations. Read on the
+extracted first route at the start of the route ECO, without derates, its
+quad pins came at 1.21 to 1.32 ns against 1.51 to 1.58 ns by estimate, and
+its latest top register at 4.63 ns against 4.32 ns, so the 1 mm taps were
+dropped again. The worst setup slack on the extracted first route was
+-1.72 ns, in the register file (``u_registers/counter_sample[4]``). The
+ECO's setup pass then stopped in ``repair_timing`` with GRT-0703 (no
+segment connects to the pin position), after a first form of the quad pin
+alignment had put buffers ahead of the branches' first stages on the
+routed root net. The alignment now puts its buffers beside the quad pins,
+as the earlier trim did, and this database was not taken further.
