@@ -233,3 +233,77 @@ segment connects to the pin position), after a first form of the quad pin
 alignment had put buffers ahead of the branches' first stages on the
 routed root net. The alignment now puts its buffers beside the quad pins,
 as the earlier trim did, and this database was not taken further.
+
+dev10d: dev10b's first route with the quad pin alignment
+--------------------------------------------------------
+
+dev10b's first detailed route was put through both passes of the route ECO
+with ``align_quad_pins`` (commit 13e3293), finished, and judged as dev10b.
+The alignment put 4, 5, 2 and 2 buf_8 beside the four quad pins, which it
+read at 1.64 to 1.70 ns on the extracted wires.
+
+.. code-block:: text
+
+   clock: u_quad0 pin from 1.263 to 1.644 ns with 4 buffers (goal 1.664 ns)
+   clock: u_quad1 pin from 1.206 to 1.680 ns with 5 buffers (goal 1.664 ns)
+   clock: u_quad2 pin from 1.503 to 1.697 ns with 2 buffers (goal 1.664 ns)
+   clock: u_quad3 pin from 1.472 to 1.667 ns with 2 buffers (goal 1.664 ns)
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.21045 ns, u_quad2/sts_rebuild[0]
+         to g_feed[2].u_feed/pending[3]$_DFF_PN0_/D; 3 of 9040 endpoints miss
+   PASS  clocks, electrical, sdc, constrained, exceptions, corners,
+         parasitics, routing, antenna, placement
+   CHECK clock_tree FAIL func_slow_1p08V_125C: axi_clk offset 0.3621 ns over 0.3
+
+.. list-table:: Clock tree check, sign-off's extraction
+   :header-rows: 1
+
+   * - figure
+     - make-signoff-5
+     - dev10b
+     - dev10d
+   * - flat skew, slow
+     - 0.883 ns
+     - 0.942 ns
+     - 0.582 ns
+   * - flat skew, typical and fast
+     - 0.605 and 0.406 ns
+     - 0.577 and 0.383 ns
+     - 0.363 and 0.254 ns
+   * - quad pins, slow (budget 1.8 ns)
+     - 1.70 to 1.77 ns
+     - 1.28 to 1.60 ns
+     - 1.75 to 1.80 ns
+   * - top registers, slow
+     - 3.89 to 4.77 ns
+     - 3.91 to 4.50 ns
+     - 3.91 to 4.49 ns
+   * - worst AXI and core pair (limit 0.3 ns)
+     - 0.099 ns
+     - 0.377 ns
+     - 0.362 ns
+   * - setup, hold (sign-off)
+     - -0.007, +0.060 ns
+     - -0.082, +0.077 ns
+     - -0.210, +0.053 ns
+
+The flat skew limit is met with 0.22 ns to spare, and the ECO's
+predictions held: clock arrivals over all 4,351 top sinks within -0.001 to
++0.076 ns of the fresh extraction, and the worst setup slack predicted at
+-0.141 ns in the hold pass and read at -0.210 ns by sign-off. Two items
+remain, each with a cause read here:
+
+* The AXI pairs. The balance moves register file leaves to different taps,
+  and the register file's interface registers, the AXI front end's
+  partners, now spread over 0.46 ns at the slow corner. The ECO's AXI delay
+  centres the offsets only within about 0.1 ns, so the worst pair is 0.362
+  ns. The interface registers want to move as one group in the balance.
+* The quad status path. ``u_quad2/sts_rebuild[0]`` drives 202 fF of wire
+  from the quad's pin to the feed at 1.04 ns of slew, and arrives at
+  6.12 ns; the pin alignment put that quad's clock 0.2 ns later. No repair
+  buffers a quad's output at its pin, because the quad model's output
+  limits allow the load. A buffer beside each quad output pin, as the
+  configuration buses have at their drivers, is the next change.
+
+Not run on dev10d: DRC, LVS, the flat timing check's judgement (started
+after the record), power, IR and the rest of make signoff.

@@ -242,3 +242,13 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - not run
      - 549,731
+   * - bank-tree-1, dev10d
+     - qam_bank
+     - 13e3293 (route ECO)
+     - route ECO, sign-off timing only
+     - -0.210
+     - -0.341
+     - +0.053
+     - 0
+     - 0 (router)
+     - 548,510

@@ -63,12 +63,19 @@ further down stay with make-signoff-5.
 * The top's clock tree is balanced to the quads' registers at the tree
   stage instead of trimmed in the route ECO: 0.59 to 0.80 ns of flat skew
   at the tree stage by estimate on four placements, against 0.94 ns for
-  make-signoff-5's tree (run bank-tree-1).
+  make-signoff-5's tree. The route ECO keeps one correction, the quad pins
+  to the top's extracted mean within their budget. In development run
+  dev10d the project's clock tree check read 0.582 ns of flat skew at the
+  slow corner (limit 0.8 ns) with the quad pins at 1.75 to 1.80 ns, but
+  the worst AXI and core pair at 0.362 ns against 0.3 ns (run
+  bank-tree-1).
 * The route ECO times every net it changes on an estimate instead of the
   wire load model, and reports its predictions against a fresh extraction
   (run bank-eco-2). In development run dev10b the ECO predicted -0.082 ns
   of setup at its worst endpoint and sign-off's timing check read
-  -0.0824 ns.
+  -0.0824 ns. In dev10d sign-off's timing check read setup -0.210 ns at
+  three endpoints, all behind one quad status output that drives 202 fF
+  unbuffered, and hold +0.053 ns.
 * The quad's timing models are written on each corner's own extraction,
   and follow the routed quad within 0.014 ns at every corner (run
   views-models-1).
