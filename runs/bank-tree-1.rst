@@ -143,6 +143,13 @@ and the quads' registers as their views give them.
      - 0.72 ns
      - +0.80, +0.02 ns
      - -0.05 ns
+   * - dev13 (dev12, quad outputs buffered at their pins, AXI partners kept, 0.3 ns setup margin)
+     - +0.08 ns
+     - 3.65 to 4.49 ns
+     - 1.51 to 1.58 ns
+     - 0.79 ns
+     - +0.84, +0.03 ns
+     - +0.51 ns, hold +0.012 ns
 
 In dev10c the guides' estimate put the packet writer's ``beat[0]`` net at
 0.22 pF. Its cells had been placed in the 10 um gap between the ingress and
@@ -307,3 +314,19 @@ remain, each with a cause read here:
 
 Not run on dev10d: DRC, LVS, the flat timing check's judgement (started
 after the record), power, IR and the rest of make signoff.
+
+dev13: quad outputs buffered, AXI partners kept, setup margin 0.3 ns
+--------------------------------------------------------------------
+
+The two causes that dev10d left were taken into the flow before routing.
+Every quad output whose loads lie more than 300 um from its pin gets a
+buf_8 beside the pin in the placement repair (204 outputs), the register
+file's interface registers keep the leaves that the tree builder gave
+them, and the repairs after the tree and on the guides keep 0.3 ns of setup
+in hand (``SETUP_SLACK_MARGIN``) instead of 0.05 ns. On dev12's
+floorplan the placement repair ended at +0.08 ns, the tree stage at
++0.84 ns setup and +0.03 ns hold, and the global route at +0.51 ns setup
+and +0.012 ns hold on its guides, with no overflow and no slew,
+capacitance or fanout violation. The four ``CHAN_CFG`` branches 8 to 11
+still came out 0.6 ns late by estimate (4.49 ns), with no tap within
+400 um early enough. dev13 was not routed in this record.

@@ -252,3 +252,13 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - 0 (router)
      - 548,510
+   * - bank-tree-1, dev13
+     - qam_bank
+     - the commit after 82ec190
+     - global route
+     - +0.51 (guides)
+     - 0
+     - +0.012 (guides)
+     - 0
+     - not run
+     - 552,042

@@ -386,7 +386,12 @@ follow the tree:
   tap every 0.1 ns. Each tap takes one new load per pass, a move that left
   its group further off is undone, and six passes alternate between gates
   and free leaves and the leaves inside gated branches. The step then
-  checks that ``core_clk`` still reaches every register of the top.
+  checks that ``core_clk`` still reaches every register of the top. The
+  AXI front end's core partners, the register file's interface registers,
+  keep the leaves that the tree builder gave them: in development run
+  dev10d the balance had moved them to different taps, they spread over
+  0.46 ns once routed, and the AXI delay could not bring every pair within
+  0.3 ns (run bank-tree-1).
 * The core reset synchronizer sits in the register file's fence. Placed by
   its input pin at the foot of the spine, its two flops had a tree branch
   of their own there, 0.5 ns later than the band's registers, which no tap
@@ -484,6 +489,15 @@ their placement estimate, which the repair's 20% margin did not cover. Each
 ``cfg_`` net whose quad pin lies more than 300 um from its driver therefore
 gets a buf_8 beside the driver before the placement repair, and that buffer
 drives the long wire.
+
+The quads' outputs get the same treatment at the other end. A quad drives
+each output from a register at its pin through its own small output
+buffer, and the quad model's limits let that buffer drive a long wire: in
+development run dev10d ``u_quad2``'s ``sts_rebuild[0]`` drove 202 fF to the
+symbol feed at 1.04 ns of slew, and missed setup there by 0.21 ns at
+sign-off (run bank-tree-1). Every quad output whose loads lie more than
+300 um from its pin therefore gets a buf_8 beside the pin before the
+placement repair.
 
 Route ECO
 ---------

@@ -110,6 +110,31 @@ proc transfer_offsets {} {
   return $offsets
 }
 
+# Clock pins of the core_clk registers that launch or capture a transfer
+# with the AXI front end
+proc axi_partner_sinks {} {
+  set sinks [dict create]
+  foreach {launch capture} {axi_clk core_clk core_clk axi_clk} {
+    set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    foreach end $ends {
+      set path [$end path]
+      set pins [$path pins]
+      set start [lindex $pins [expr {[lsearch -exact $pins [[$path start_path] pin]] + 1}]]
+      set core [expr {$launch eq "core_clk" ? $start : [$end pin]}]
+      if {$core eq ""} {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_cells -of_objects $core]] {
+        if {[get_property $pin is_register_clock]} {
+          dict set sinks [get_full_name $pin] 1
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
 # Midpoint of the transfer offsets at each corner, and the worst offset
 proc transfer_balance {} {
   set middle [dict create]
@@ -854,6 +879,11 @@ proc balance_branches {tolerance passes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set internal [quad_internal_delay]
+  # The AXI front end's partners keep their leaves. Moved to different
+  # taps, they spread over 0.46 ns once routed (run bank-tree-1, dev10d),
+  # more than the AXI delay ahead of that tree can centre within 0.3 ns.
+  sta::worst_slack_cmd max
+  set partners_of_axi [axi_partner_sinks]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -926,12 +956,16 @@ proc balance_branches {tolerance passes} {
         continue
       }
       set times {}
+      set partners 0
       foreach sink $sinks {
         if {[dict exists $arrival $sink]} {
           lappend times [dict get $arrival $sink]
         }
+        if {[dict exists $partners_of_axi $sink]} {
+          incr partners
+        }
       }
-      if {[llength $times] == 0 || [$input getNet] eq "NULL"} {
+      if {[llength $times] == 0 || [$input getNet] eq "NULL" || $partners > 0} {
         continue
       }
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

@@ -95,7 +95,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(BANK_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
-export SETUP_SLACK_MARGIN = 0.05
+# The repairs after the tree and on the guides keep 0.3 ns of setup in hand,
+# so that the routed block and its ECO see only small corrections. With
+# 0.05 ns the guides of one placement read -0.16 ns, with 0.3 ns +0.12 ns
+# (run bank-tree-1, dev10b and dev12).
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.04
 
 # Routing

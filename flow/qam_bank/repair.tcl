@@ -41,6 +41,44 @@ foreach quad [$block getInsts] {
 }
 puts "repair: $driven configuration nets given a buf_8 at their driver"
 
+# Quad outputs
+# A quad drives its outputs from the registers at its pins through the
+# quad's own small output buffers, and its model's limits let one drive a
+# long wire: in development run dev10d u_quad2's sts_rebuild[0] drove
+# 202 fF to the symbol feed at 1.04 ns of slew and missed setup there by
+# 0.21 ns. Every quad output whose loads lie over 300 um from its pin gets a
+# buf_8 beside the pin, which then drives the wire.
+set buffered 0
+foreach quad [$block getInsts] {
+  if {[[$quad getMaster] getName] ne "qam_quad"} {
+    continue
+  }
+  foreach iterm [$quad getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    set far 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lassign [$other getAvgXY] found lx ly
+        if {abs($lx - $px) + abs($ly - $py) > 300 * $dbu} {
+          set far 1
+        }
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+      -buffer_name quad_output -net_name quad_output
+    incr buffered
+  }
+}
+puts "repair: $buffered quad outputs given a buf_8 at their pin"
+
 estimate_parasitics -placement
 puts "repair: before"
 report_worst_slack -max

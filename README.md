@@ -55,9 +55,12 @@ further down stay with make-signoff-5.
   gate held open: 27 of 30 mutants and 19 of 20 in control logic (run
   mutants-m, commit 9b8ac64), against the bar of 26.
 * The block repairs setup and hold after the tree and on the global
-  route's guides again. The flow's reading of the constraints holds
-  `test_mode` low, because the test bypass to the quads' `rst_n`, which
-  sign-off never times, stopped those repairs. Timing-driven placement
+  route's guides again, with 0.3 ns of setup in hand, and every quad
+  output with a long wire is buffered at its pin. The flow's reading of
+  the constraints holds `test_mode` low, because the test bypass to the
+  quads' `rst_n`, which sign-off never times, stopped those repairs. In
+  development run dev13 the tree stage reads +0.84 ns setup and +0.03 ns
+  hold, and the global route +0.51 ns and +0.012 ns, with no overflow. Timing-driven placement
   stays off: the resizer stops in it with RSZ-2008 on different nets of
   different placements (run bank-tree-1).
 * The top's clock tree is balanced to the quads' registers at the tree
