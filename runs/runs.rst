@@ -254,7 +254,7 @@ stage reached. The records of this page's runs are the files beside it.
      - 548,510
    * - bank-tree-1, dev13
      - qam_bank
-     - the commit after 82ec190
+     - f1e3234
      - global route
      - +0.51 (guides)
      - 0
