@@ -771,6 +771,89 @@ proc isolate_register_sinks {span} {
   puts "clock: $isolated long tree nets with registers split"
 }
 
+# The AXI front end's core_clk partners, the register file's interface
+# registers, hang from seven leaves of two branches of the tree builder's
+# tree, together with other registers of the register file. Kept on those
+# leaves, they stayed 0.3 ns after the balance's goal by estimate and came
+# out 0.5 ns after the top's mean once routed, with the core reset
+# synchronizer on one of their leaves 0.59 ns from the other core_clk port
+# registers (development run dev13). Moved leaf by leaf to different taps,
+# they spread over 0.46 ns once routed (dev10d). So they get a subtree of
+# their own: leaves of at most eight registers each, cut from the partners
+# sorted by row and site, behind one root buffer at their centre. The
+# balance then moves that root as one group, and the partners stay
+# together. The root starts on the leaf net that gave up the most
+# partners. Partners inside a gated branch stay where they are.
+proc gather_axi_partners {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  sta::worst_slack_cmd max
+  set partners {}
+  set given [dict create]
+  dict for {name flag} [axi_partner_sinks] {
+    set inst [$block findInst [string range $name 0 end-4]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 end-4]]]
+    }
+    if {$inst eq "NULL"} {
+      error "clock: no register for AXI partner $name"
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [net_domain $net] ne "free"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend partners [list $iterm $x $y]
+    dict incr given [$net getName]
+  }
+  if {[llength $partners] == 0} {
+    error "clock: no AXI partner on the free core_clk tree"
+  }
+  set start ""
+  set most 0
+  dict for {name count} $given {
+    if {$count > $most} {
+      set start [$block findNet $name]
+      set most $count
+    }
+  }
+  set partners [lsort -integer -index 1 [lsort -integer -index 2 $partners]]
+  set cx [expr {[tcl::mathop::+ {*}[lmap p $partners {lindex $p 1}]] / [llength $partners]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap p $partners {lindex $p 2}]] / [llength $partners]}]
+  set root_net [odb::dbNet_create $block axi_partners_clk_root]
+  $root_net setSigType CLOCK
+  set root [odb::dbInst_create $block $master axi_partners_root]
+  $root setLocation $cx $cy
+  $root setPlacementStatus PLACED
+  [$root findITerm X] connect $root_net
+  set leaves 0
+  for {set first 0} {$first < [llength $partners]} {incr first $limit} {
+    set chunk [lrange $partners $first [expr {$first + $limit - 1}]]
+    set lx [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 1}]] / [llength $chunk]}]
+    set ly [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 2}]] / [llength $chunk]}]
+    set leaf_net [odb::dbNet_create $block axi_partners_clk_leaf_$leaves]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block $master axi_partners_leaf_$leaves]
+    $leaf setLocation $lx $ly
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm X] connect $leaf_net
+    foreach p $chunk {
+      set iterm [lindex $p 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr leaves
+  }
+  [$root findITerm A] connect $start
+  global_connect
+  estimate_parasitics -placement
+  puts [format "clock: %d AXI partners on %d leaves of their own behind axi_partners_root, at %.0f %.0f um, from %s" \
+    [llength $partners] $leaves [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [$start getName]]
+}
+
 # Insertion delay inside a quad at the slow corner, as its view gives it:
 # the midpoint of the clock pin's minimum and maximum clock tree path
 proc quad_internal_delay {} {
@@ -879,9 +962,10 @@ proc balance_branches {tolerance passes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set internal [quad_internal_delay]
-  # The AXI front end's partners keep their leaves. Moved to different
-  # taps, they spread over 0.46 ns once routed (run bank-tree-1, dev10d),
-  # more than the AXI delay ahead of that tree can centre within 0.3 ns.
+  # The AXI front end's partners move only with their own subtree's root
+  # (gather_axi_partners). Moved to different taps, they spread over
+  # 0.46 ns once routed (run bank-tree-1, dev10d), more than the AXI delay
+  # ahead of that tree can centre within 0.3 ns.
   sta::worst_slack_cmd max
   set partners_of_axi [axi_partner_sinks]
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -942,6 +1026,19 @@ proc balance_branches {tolerance passes} {
         }
         set input [$inst findITerm CLK]
         set sinks [branch_sinks $inst]
+      } elseif {[$inst getName] eq "axi_partners_root"} {
+        # The AXI partners' own subtree moves as one group
+        set input [$inst findITerm A]
+        set sinks {}
+        foreach leaf [[[$inst findITerm X] getNet] getITerms] {
+          if {[$leaf isInputSignal]} {
+            foreach iterm [[[[$leaf getInst] findITerm X] getNet] getITerms] {
+              if {[$iterm isInputSignal]} {
+                lappend sinks [string map {\\ {}} "[[$iterm getInst] getName]/CLK"]
+              }
+            }
+          }
+        }
       } elseif {[string match sg13g2_buf_* $master] && [[$inst findITerm X] getNet] ne "NULL"
                 && [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
         set input [$inst findITerm A]
@@ -965,7 +1062,8 @@ proc balance_branches {tolerance passes} {
           incr partners
         }
       }
-      if {[llength $times] == 0 || [$input getNet] eq "NULL" || $partners > 0} {
+      if {[llength $times] == 0 || [$input getNet] eq "NULL"
+          || ($partners > 0 && [$inst getName] ne "axi_partners_root")} {
         continue
       }
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

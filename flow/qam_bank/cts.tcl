@@ -24,6 +24,7 @@ build_quad_branches
 split_clock_fanout 8
 size_clock_buffers 0.15
 isolate_register_sinks 400
+gather_axi_partners 8
 balance_branches 0.05e-9 6
 balance_axi
 clock_report balanced

@@ -71,9 +71,13 @@ foreach quad [$block getInsts] {
     if {!$far} {
       continue
     }
+    # The buffers and their nets take different names: insert_buffer
+    # numbers both from one count, so with one name buffer N and the next
+    # call's net N coincide, and sign-off's reader then left 203 of those
+    # nets partly annotated (development run dev13).
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
       -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
-      -buffer_name quad_output -net_name quad_output
+      -buffer_name quad_output_buffer -net_name quad_output
     incr buffered
   }
 }
