@@ -91,7 +91,17 @@ report_tns
 # Long wires that the resize step left, such as those behind the port
 # buffers at the pins, get repeaters every 1,500 um, just over the 1,471 um
 # below which the resizer warns that wire delay rises (RSZ-0065).
+#
+# The flow's reading holds test_mode low, and under that case analysis
+# neither the port buffering nor the design repair touches its net. From a
+# clean build (make-signoff-7), test_mode then drove its 63 loads, the four
+# quads in the corners and the clock gates' test enables in the spine,
+# straight from the pin at 4.5 ns of slew at the slow corner. So the
+# design repair runs with test_mode free, and the case analysis comes back
+# for the timing repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length 1500
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # Timing repair strings its own buffers (rebuffer*) that drive nothing but
