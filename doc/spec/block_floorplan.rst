@@ -382,16 +382,30 @@ follow the tree:
   in the same clock domain, whose arrival brings it nearest, among those
   within 400 um with room under the fanout limit, and only where the move
   at least halves the error. Taps up to 1 mm away came out late once
-  routed (run bank-tree-1). The latency balancer's delay lines offer a
+  routed (run bank-tree-1), so only a group more than 0.2 ns off its goal
+  with no tap within 400 um looks again within 800 um: the ``CHAN_CFG``
+  gates 8 to 11 hang on one net of the tree builder's gate tree and stood
+  0.65 ns late, with the nearest tap in time on the root's delay line
+  about 800 um away (run bank-tree-2). The latency balancer's delay lines offer a
   tap every 0.1 ns. Each tap takes one new load per pass, a move that left
   its group further off is undone, and six passes alternate between gates
   and free leaves and the leaves inside gated branches. The step then
-  checks that ``core_clk`` still reaches every register of the top. The
-  AXI front end's core partners, the register file's interface registers,
-  keep the leaves that the tree builder gave them: in development run
-  dev10d the balance had moved them to different taps, they spread over
-  0.46 ns once routed, and the AXI delay could not bring every pair within
-  0.3 ns (run bank-tree-1).
+  checks that ``core_clk`` still reaches every register of the top.
+* Before the balance, the AXI front end's ``core_clk`` partners get a
+  subtree of their own. They are the core registers at either end of
+  every timed path between the two clocks, 52 registers of the register
+  file (with only the worst path to each endpoint, which launch register
+  counts follows the arrivals of the moment, and 17 read data registers
+  were left out). A partner more than 300 um from the others' median,
+  the core reset synchronizer's second stage at the foot of the spine,
+  keeps its leaf. The rest go on leaves of at most eight registers, cut
+  from the partners sorted by site and row, behind one root buffer at
+  their centre. The balance moves that root as one group and never the
+  partners' leaves alone. Moved leaf by leaf to
+  different taps, they had spread over 0.46 ns once routed (development
+  run dev10d); kept on the tree builder's leaves, they came 0.5 ns after
+  the top's mean and held the core reset's first stage, on one of their
+  leaves, 0.59 ns from the other port registers (dev13, run bank-tree-2).
 * The core reset synchronizer sits in the register file's fence. Placed by
   its input pin at the foot of the spine, its two flops had a tree branch
   of their own there, 0.5 ns later than the band's registers, which no tap

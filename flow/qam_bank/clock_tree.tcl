@@ -111,12 +111,16 @@ proc transfer_offsets {} {
 }
 
 # Clock pins of the core_clk registers that launch or capture a transfer
-# with the AXI front end
+# with the AXI front end, on every path to each endpoint: with only the
+# worst path of each, which register launches into an AXI read register
+# follows the clock arrivals of the moment, and in development run dev16
+# 17 read data registers, late by 0.27 ns, were left out (53 registers in
+# all, against 32 with one path an endpoint)
 proc axi_partner_sinks {} {
   set sinks [dict create]
   foreach {launch capture} {axi_clk core_clk core_clk axi_clk} {
     set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-      -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
     foreach end $ends {
       set path [$end path]
       set pins [$path pins]
@@ -785,6 +789,7 @@ proc isolate_register_sinks {span} {
 # together. The root starts on the leaf net that gave up the most
 # partners. Partners inside a gated branch stay where they are.
 proc gather_axi_partners {limit} {
+  set ::axi_gathered [dict create]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -805,11 +810,34 @@ proc gather_axi_partners {limit} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    lappend partners [list $iterm $x $y]
-    dict incr given [$net getName]
+    lappend partners [list $iterm $x $y $name]
   }
   if {[llength $partners] == 0} {
     error "clock: no AXI partner on the free core_clk tree"
+  }
+  # A partner far from the others stays on its leaf: in development run
+  # dev15 the core reset synchronizer's second stage, 1 mm south of the
+  # register file's interface registers, had a leaf of its own 0.27 ns
+  # after theirs at the end of that wire.
+  set xs [lsort -integer [lmap p $partners {lindex $p 1}]]
+  set ys [lsort -integer [lmap p $partners {lindex $p 2}]]
+  set mx [lindex $xs [expr {[llength $xs] / 2}]]
+  set my [lindex $ys [expr {[llength $ys] / 2}]]
+  set near {}
+  set left {}
+  foreach p $partners {
+    lassign $p iterm x y name
+    if {abs($x - $mx) + abs($y - $my) > 300 * $dbu} {
+      lappend left [string range $name 0 end-4]
+      continue
+    }
+    lappend near $p
+    dict incr given [[$iterm getNet] getName]
+    dict set ::axi_gathered $name 1
+  }
+  set partners $near
+  if {[llength $left] > 0} {
+    puts "clock: AXI partners more than 300 um from the others stay on their leaves: [join $left {, }]"
   }
   set start ""
   set most 0
@@ -829,8 +857,13 @@ proc gather_axi_partners {limit} {
   $root setPlacementStatus PLACED
   [$root findITerm X] connect $root_net
   set leaves 0
-  for {set first 0} {$first < [llength $partners]} {incr first $limit} {
-    set chunk [lrange $partners $first [expr {$first + $limit - 1}]]
+  set count [expr {([llength $partners] + $limit - 1) / $limit}]
+  if {$count > $limit} {
+    error "clock: [llength $partners] AXI partners need $count leaves, more than the root's fanout limit of $limit"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set chunk [lrange $partners [expr {$index * [llength $partners] / $count}] \
+      [expr {($index + 1) * [llength $partners] / $count - 1}]]
     set lx [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 1}]] / [llength $chunk]}]
     set ly [expr {[tcl::mathop::+ {*}[lmap p $chunk {lindex $p 2}]] / [llength $chunk]}]
     set leaf_net [odb::dbNet_create $block axi_partners_clk_leaf_$leaves]
@@ -967,7 +1000,12 @@ proc balance_branches {tolerance passes} {
   # 0.46 ns once routed (run bank-tree-1, dev10d), more than the AXI delay
   # ahead of that tree can centre within 0.3 ns.
   sta::worst_slack_cmd max
-  set partners_of_axi [axi_partner_sinks]
+  if {[info exists ::axi_gathered]} {
+    set partners_of_axi $::axi_gathered
+  } else {
+    set partners_of_axi [axi_partner_sinks]
+  }
+  set reached_far 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -1095,18 +1133,36 @@ proc balance_branches {tolerance passes} {
       lassign [$input getAvgXY] found ix iy
       set best ""
       set best_error [expr {abs($late) / 2}]
-      foreach tap [dict get $taps $domain] {
-        lassign $tap tap_net tap_driver time x y
-        set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
-        if {$distance > 400 || $tap_net eq $net || [dict exists $used [$tap_net getName]]
-            || [net_loads $tap_net] >= 8 || [net_below $tap_net $inst]} {
+      # A group more than 0.2 ns off its goal with no tap within 400 um
+      # looks again within 800 um. The CHAN_CFG gates 8 to 11 stood 0.66 ns
+      # late with the nearest tap in time 800 um away (development run
+      # dev14); a far tap's wire comes out later than its estimate, by up
+      # to 0.3 ns at 1 mm (dev12b), which is still under such a miss. A far
+      # tap drives the long wire through a buf_8 of its own beside the
+      # tap's driver: hung on the tap net itself, the wire delayed every
+      # other load of that net, and in dev17 66 free registers below such
+      # taps came out up to 0.4 ns late.
+      set far 0
+      foreach reach {400 800} {
+        if {$best ne "" || ($reach > 400 && abs($late) <= 0.2e-9)} {
           continue
         }
-        # About 0.1 ns of wire over 400 um on a buf_8
-        set error [expr {abs($time + 0.25e-12 * $distance - $want)}]
-        if {$error < $best_error} {
-          set best $tap_net
-          set best_error $error
+        foreach tap [dict get $taps $domain] {
+          lassign $tap tap_net tap_driver time x y
+          set distance [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}]
+          if {$distance > $reach || $tap_net eq $net || [dict exists $used [$tap_net getName]]
+              || [net_loads $tap_net] >= 8 || [net_below $tap_net $inst]} {
+            continue
+          }
+          # About 0.1 ns of wire over 400 um on a buf_8, and about 0.1 ns
+          # for the far tap's own buffer
+          set error [expr {abs($time + 0.25e-12 * $distance + ($reach > 400 ? 0.1e-9 : 0) - $want)}]
+          if {$error < $best_error} {
+            set best $tap_net
+            set best_error $error
+            set far [expr {$reach > 400}]
+            set best_driver $tap_driver
+          }
         }
       }
       if {$best eq ""} {
@@ -1114,9 +1170,22 @@ proc balance_branches {tolerance passes} {
       }
       dict set used [$best getName] 1
       # The estimate is taken again before anything reads it
+      set reach_buffer ""
+      if {$far} {
+        set reach_net [odb::dbNet_create $block clock_reach_$reached_far]
+        $reach_net setSigType CLOCK
+        set reach_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_reach_$reached_far]
+        lassign [[$best_driver findITerm X] getAvgXY] found bx by
+        $reach_buffer setLocation $bx $by
+        $reach_buffer setPlacementStatus PLACED
+        [$reach_buffer findITerm A] connect $best
+        [$reach_buffer findITerm X] connect $reach_net
+        incr reached_far
+        set best $reach_net
+      }
       $input disconnect
       $input connect $best
-      lappend moves [list $input $net $sinks [expr {abs($late)}]]
+      lappend moves [list $input $net $sinks [expr {abs($late)}] $reach_buffer]
       incr moved
     }
 
@@ -1131,7 +1200,7 @@ proc balance_branches {tolerance passes} {
     }
     set undone 0
     foreach move $moves {
-      lassign $move input old sinks before
+      lassign $move input old sinks before reach_buffer
       set times {}
       foreach sink $sinks {
         if {[dict exists $now $sink]} {
@@ -1144,6 +1213,11 @@ proc balance_branches {tolerance passes} {
       }
       $input disconnect
       $input connect $old
+      if {$reach_buffer ne ""} {
+        set reach_net [[$reach_buffer findITerm X] getNet]
+        odb::dbInst_destroy $reach_buffer
+        odb::dbNet_destroy $reach_net
+      }
       incr undone
     }
     set least [tcl::mathfunc::min {*}$spread]
@@ -1151,6 +1225,18 @@ proc balance_branches {tolerance passes} {
     puts [format "clock: balance pass %d, goal %.3f ns, %d groups at %.3f to %.3f ns, %d moved, %d of them back" \
       $pass [expr {$goal * 1e9}] [llength $groups] [expr {$least * 1e9}] [expr {$most * 1e9}] $moved $undone]
   }
+  # The far taps' buffers get their supplies before the estimate: a
+  # netlist edit after it stops the next resizer command (EST-0104)
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_reach_* [$inst getName]]} {
+      incr kept
+    }
+  }
+  if {$kept > 0} {
+    global_connect
+  }
+  puts "clock: $kept far taps kept, each behind a buf_8 of its own"
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set reached 0
