@@ -19,6 +19,15 @@ there; the block misses setup by 0.007 ns at one endpoint, the mutant bar
 and the flat skew limit (section Open items). Figures that still come from
 an earlier run say so.
 
+A later run, make-signoff-7 (commit 2294984, the attempt at release 1.1),
+has closed the block's setup (+0.640 ns), the mutant bar (27 of 30) and
+flat timing, with the quad unchanged, but the block fails sign-off there
+on the slew of the ``test_mode`` net (4.48 ns at the slow corner from the
+pin straight to its 63 loads) and on the core reset synchronizer's clock
+arrival among the core port registers (0.525 ns against 0.5 ns), and the
+flat skew is 1.51 ns. Its record is ``runs/make-signoff-7.rst``. No views
+were released from it, so this page stays with release 1.0.
+
 Outline and layers
 ------------------
 

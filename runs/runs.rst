@@ -7,7 +7,7 @@ all with ideal clocks until a clock tree is built and on sign-off's
 extraction once routed. Area is the standard-cell area without fill at the
 stage reached. The records of this page's runs are the files beside it.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from
-``make signoff``, and the copy here holds make-signoff-5's figures of both levels.
+``make signoff``, and the copy here holds make-signoff-7's figures of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,83 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - not run
      - 552,042
+   * - bank-tree-2, dev13
+     - qam_bank
+     - f1e3234
+     - finished, sign-off's layout and timing checks
+     - +0.141
+     - 0
+     - +0.052
+     - 0
+     - 0 (router)
+     - 559,510
+   * - bank-tree-2, dev14
+     - qam_bank
+     - 2294984 (from legalization)
+     - finished, sign-off's layout and timing checks
+     - +0.296
+     - 0
+     - +0.064
+     - 0
+     - 0 (router)
+     - 553,610
+   * - bank-tree-2, dev17
+     - qam_bank
+     - 2294984 with the 800 um taps hung on their tap nets (not committed)
+     - finished, sign-off's layout and timing checks
+     - +0.780
+     - 0
+     - +0.062
+     - 0
+     - 0 (router)
+     - 553,860
+   * - bank-tree-2, dev18
+     - qam_bank
+     - e95df94 (from the tree, on dev14's placement)
+     - tree stage
+     - +0.87 (estimate)
+     - 0
+     - +0.03 (estimate)
+     - not run
+     - not run
+     - not read
+   * - bank-tree-2, dev19
+     - qam_bank
+     - e95df94 (from synthesis)
+     - tree stage
+     - +0.36 (estimate)
+     - 0
+     - +0.01 (estimate)
+     - not run
+     - not run
+     - not read
+   * - make-signoff-6
+     - both
+     - 1bfeb56
+     - stopped in the block's route ECO (see make-signoff-7)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - make-signoff-7 (release 1.1 attempt), qam_quad
+     - qam_quad
+     - 2294984
+     - sign-off, PASS
+     - +0.381
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 453,326
+   * - make-signoff-7 (release 1.1 attempt)
+     - qam_bank
+     - 2294984
+     - sign-off, FAIL (electrical, clocks)
+     - +0.640
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 554,482

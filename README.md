@@ -12,39 +12,45 @@ polyphase interpolator. An outside channel combiner pulls 16-bit I/Q samples
 from each quad, four samples per symbol. A sky130hd build of the same RTL is
 kept as the reference.
 
-![routed qam_bank, make-signoff-5](runs/qam_bank_routed.png)
+![routed qam_bank, make-signoff-7](runs/qam_bank_routed.png)
 
 The design is **not signed off**. Release 1.0 is commit d3ebd61 (section
-Release 1.0 below). The quad `qam_quad` is signed off: make-signoff-5, a
-`make signoff` run in one piece from a clean clone of d3ebd61, gives
-SIGNOFF PASS for it with every check passing, and so does its release run.
-The block `qam_bank` is not: the same run gives SIGNOFF FAIL with hold met
-(+0.060 ns), clock slew, the electrical limits, DRC, LVS, routing,
-antennas, IR, power, equivalence and gate-level simulation passing, and
-these misses left:
+Release 1.0 below). Release 1.1 has not been cut. Its run, make-signoff-7,
+a `make signoff` in one piece from a clean clone of commit 2294984 with
+both `--release` runs beside it (record: `runs/make-signoff-7.rst`), gives
+SIGNOFF PASS for the quad `qam_quad`, with and without `--release`. The
+block `qam_bank` fails it. Its setup (+0.640 ns) and hold (+0.060 ns) now
+pass at every corner and in both modes, as do DRC, LVS, routing, antennas,
+IR, power, equivalence, gate-level simulation and the mutants, and these
+misses are left:
 
-* setup -0.007 ns at one endpoint (slow corner), the TS FIFO to packet
-  writer path, which the route ECO's setup repair did not reach;
-* 25 of 30 mutants caught against 26 (five survivors argued in
-  `signoff/pending`);
-* the clocks check fails on its pending row `qam_bank:clocks`, under which
-  nothing fails any more (the row is removed after the run);
-* own checks: the flat `core_clk` skew is 0.883 ns against 0.8 ns at the
-  slow corner (1.29 ns in make-signoff-4), and flat timing has the same
-  setup miss. The other seven own checks pass, idle power at 10.96%
-  against 15%.
+* electrical: `test_mode` drives its 63 loads straight from the pin, at
+  4.48 ns of slew against 2.51 ns at the slow corner, because the flow's
+  reading holds it low and the resizer then leaves its net alone;
+* clocks: the core reset synchronizer's first stage arrives 0.525 ns after
+  the mean of the core port registers (limit 0.5 ns);
+* record, in the release run only: `runs/signoff.csv` of that commit
+  still held make-signoff-5's figures;
+* own checks: the flat `core_clk` skew is 1.51 ns against 0.8 ns at the
+  slow corner, and one AXI and core pair is 0.335 ns apart against 0.3 ns.
+  Flat timing, EM, IR split, outline, scan shift and four-state pass
+  with idle power at 10.97% against 15%, and the reference checksums pass.
 
-Every open item stands in `signoff/pending`. Records of the runs are in
-`runs/`; make-signoff-5's is `runs/make-signoff-5.rst`, and it holds a
-development run after it that points at the cause of both timing misses
-(the route ECO times the nets it changes by the wire load model).
+Commits 203d287 and e95df94 go at these causes: the placement repair runs
+its design repair with `test_mode` free, and the tree balance gathers every
+AXI partner and reaches late groups through buffered taps up to 800 um
+away. At the tree stage the top's registers then span 3.64 to 4.06 ns by
+estimate, against 3.64 to 4.50 ns for make-signoff-7's flow (development
+runs dev18 and dev19 against dev14, run bank-tree-2), but neither change
+has been routed or been through `make signoff` yet. `runs/signoff.csv`
+now holds make-signoff-7's figures. The open items stand in
+`signoff/pending`.
 
 ### Since release 1.0
 
 The work towards release 1.1 goes at the causes that make-signoff-5's
-records name. No `make signoff` has run it yet, so the figures below are
-from development runs and sign-off runs of single checks, and the tables
-further down stay with make-signoff-5.
+records name (runs bank-tree-1, bank-eco-2, views-models-1 and
+bank-tree-2, and make-signoff-7):
 
 * The packet writer's staging was changed after the RTL freeze (decoded
   entry kind, staging data loaded whenever the register is empty). The
@@ -53,38 +59,33 @@ further down stay with make-signoff-5.
   Its plan review is in `doc/design_review.rst` (rows P1 to P3).
 * The bench's `drain` run ends with four idle trials that catch the feed
   gate held open: 27 of 30 mutants and 19 of 20 in control logic (run
-  mutants-m, commit 9b8ac64), against the bar of 26.
+  mutants-m, commit 9b8ac64), against the bar of 26; make-signoff-7's
+  mutants check passes.
 * The block repairs setup and hold after the tree and on the global
   route's guides again, with 0.3 ns of setup in hand, and every quad
-  output with a long wire is buffered at its pin. The flow's reading of
-  the constraints holds `test_mode` low, because the test bypass to the
-  quads' `rst_n`, which sign-off never times, stopped those repairs. In
-  development run dev13 the tree stage reads +0.84 ns setup and +0.03 ns
-  hold, and the global route +0.51 ns and +0.012 ns, with no overflow. Timing-driven placement
-  stays off: the resizer stops in it with RSZ-2008 on different nets of
-  different placements (run bank-tree-1).
-* The top's clock tree is balanced to the quads' registers at the tree
-  stage instead of trimmed in the route ECO: 0.59 to 0.80 ns of flat skew
-  at the tree stage by estimate on four placements, against 0.94 ns for
-  make-signoff-5's tree. The route ECO keeps one correction, the quad pins
-  to the top's extracted mean within their budget. In development run
-  dev10d the project's clock tree check read 0.582 ns of flat skew at the
-  slow corner (limit 0.8 ns) with the quad pins at 1.75 to 1.80 ns, but
-  the worst AXI and core pair at 0.362 ns against 0.3 ns (run
-  bank-tree-1).
+  output with a long wire is buffered at its pin. make-signoff-7's setup
+  is +0.640 ns, against -0.007 ns in make-signoff-5. Timing-driven
+  placement stays off: the resizer stops in it with RSZ-2008 on different
+  nets of different placements (run bank-tree-1).
 * The route ECO times every net it changes on an estimate instead of the
-  wire load model, and reports its predictions against a fresh extraction
-  (run bank-eco-2). In development run dev10b the ECO predicted -0.082 ns
-  of setup at its worst endpoint and sign-off's timing check read
-  -0.0824 ns. In dev10d sign-off's timing check read setup -0.210 ns at
-  three endpoints, all behind one quad status output that drives 202 fF
-  unbuffered, and hold +0.053 ns.
+  wire load model and reports its predictions against a fresh extraction
+  (run bank-eco-2). Its setup pass predicts within 0.01 ns; its hold pass
+  has come 0.13 ns optimistic in setup on the nets its hold buffers
+  lengthen (dev13, dev14), with the block's setup still positive.
+* The top's clock tree is balanced to the quads' registers at the tree
+  stage instead of trimmed in the route ECO, and the route ECO keeps one
+  correction, the quad pins to the top's extracted mean within their
+  budget. The flat skew is not met yet: 1.51 ns in make-signoff-7, 1.04 ns
+  in dev14 on the same flow, whose latest registers were the `CHAN_CFG`
+  gates 8 to 11 with no tap within 400 um (run bank-tree-2).
 * The quad's timing models are written on each corner's own extraction,
-  and follow the routed quad within 0.014 ns at every corner (run
-  views-models-1).
+  one corner to a session, and follow the routed quad within 0.014 ns at
+  every corner (runs views-models-1 and make-signoff-7).
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
+| make-signoff-7 (2294984, release 1.1 attempt) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup +0.640 ns, hold +0.060 ns; electrical (`test_mode` slew 4.48 ns) and clocks (core port skew 0.525 ns) fail; release run also fails record | clock tree fails (skew 1.51 ns, AXI pair 0.335 ns); flat timing (setup +0.381 ns, hold +0.018 ns), EM, IR split, outline, scan shift, four-state, idle power (10.97%) and reference pass |
+| make-signoff-6 (1bfeb56) | stopped in the block's route ECO once dev13 had shown its misses | | |
 | make-signoff-5 (d3ebd61, release 1.0) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup -0.007 ns (1 endpoint), hold +0.060 ns; mutants 25 of 30; one stale pending row (clocks) | clock tree (skew 0.883 ns) and flat timing (setup -0.007 ns) fail; idle power (10.96%), EM, IR split, outline, scan shift, four-state and reference pass |
 | make-signoff-4 (3d30e46) | PASS: the same figures | FAIL: setup +0.156 ns, hold -0.067 ns (3 endpoints), one clock pin at 168.6 ps; mutants 25 of 30; two stale pending rows (electrical, levels) | clock tree (skew 1.29 ns) and flat timing (hold -0.067 ns) fail; the seven others pass |
 | make-signoff-3 (87632a1; the block resumed at ef9bac7, see its record) | PASS: the same figures | no GDS: the route ECO's second route crashed in the detailed router | not run |
@@ -93,44 +94,46 @@ further down stay with make-signoff-5.
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
-made it. All come from make-signoff-5 (commit d3ebd61, release 1.0), the
-one `make signoff` run in one piece on the present flow, unless a row says
-otherwise. Timing is at the slow corner (1.08 V, 125 C) for setup and at
+made it. All come from make-signoff-7 (commit 2294984), the latest `make
+signoff` run in one piece, unless a row says otherwise; the block's flow
+has changed since (commits 203d287 and e95df94, not yet in a `make
+signoff`). Timing is at the slow corner (1.08 V, 125 C) for setup and at
 the fast corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
 specification's uncertainty, on sign-off's own extraction.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-5, d3ebd61 | met |
-| core clock, block | 103 MHz, setup and hold at every corner | setup -0.007 ns at one endpoint (`u_fifo_reader/entry[37]` to `u_packet_writer/stage_data[45]`), hold +0.060 ns, by the quads' views | make-signoff-5, d3ebd61 | setup open, hold met |
-| flat timing, both levels | setup and hold in both modes, slow and fast | setup -0.007 ns (the block's own miss), hold +0.018 ns; slow-corner hold +0.193 ns | make-signoff-5, d3ebd61 | open |
-| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.883 ns at the slow corner (0.605 typical, 0.406 fast), insertion 3.89 to 4.77 ns (16,710 sinks); quad pins at 1.70 to 1.77 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0); the top's own sinks span 3.89 to 4.77 ns | make-signoff-5, d3ebd61 | skew open, insertion met |
-| AXI and core trees | within 0.3 ns at the AXI front end | 0.02 to 0.10 ns at the slow corner, within 0.03 ns at the others | make-signoff-5, d3ebd61 | met |
-| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | make-signoff-5, d3ebd61 | met |
-| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | make-signoff-5, d3ebd61 | met on RTL and gates |
-| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | make-signoff-5, d3ebd61 | met |
-| idle power | at most 15% of full 256-QAM load, standard cells | 10.96%: 18.35 against 167.35 mW of standard cells at the typical corner (clock group 9.68 mW idle) | make-signoff-5, d3ebd61 | met |
-| full-load power | none | block 187.9 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | make-signoff-5, d3ebd61 | |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.050%, 0.126% for a quad under the top | make-signoff-5, d3ebd61 | met |
-| DC electromigration | no grid segment over the technology's limit | worst segment at 0.174 of its limit (typical currents) | make-signoff-5, d3ebd61 | met |
-| quad utilization | 52% | 51.92% routed | make-signoff-5, d3ebd61 | met |
-| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | make-signoff-5, d3ebd61 | met |
-| quad size | about 17,000 cells | 24,413 synthesized | make-signoff-5, d3ebd61 | over plan |
-| top size | about 12,000 cells | 22,849 synthesized (quads as black boxes) | make-signoff-5, d3ebd61 | over plan |
-| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | make-signoff-5, d3ebd61 | met |
-| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | make-signoff-5, d3ebd61 | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30, passes; block 25 of 30 in make-signoff-5 (control group passes); block 27 of 30 and 19 of 20 on the present RTL and bench | make-signoff-5, d3ebd61; mutants-m, 9b8ac64 | met on the present commit, not yet in a `make signoff` |
-| coverage | 90% of lines and branches | both levels pass | make-signoff-5, d3ebd61 | met |
-| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | make-signoff-5, d3ebd61 | met |
-| electrical | Liberty and SDC limits | both levels pass | make-signoff-5, d3ebd61 | met |
-| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`; block FAIL: slack and mutants open, and a stale pending row (clocks) | make-signoff-5, d3ebd61 | quad signed off, block not |
+| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-7, 2294984 | met |
+| core clock, block | 103 MHz, setup and hold at every corner | setup +0.640 ns, hold +0.060 ns, by the quads' views | make-signoff-7, 2294984 | met |
+| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.381 ns (inside the quads), hold +0.018 ns; slow-corner hold +0.193 ns | make-signoff-7, 2294984 | met |
+| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 1.51 ns at the slow corner (0.91 typical, 0.57 fast), insertion 3.44 to 4.95 ns (16,712 sinks); quad pins at 1.63 to 1.72 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0); the top's own sinks span 3.44 to 4.95 ns | make-signoff-7, 2294984 | skew open, insertion met |
+| AXI and core trees | within 0.3 ns at the AXI front end | -0.299 to +0.335 ns at the slow corner, -0.258 to +0.129 typical, -0.217 to +0.043 fast | make-signoff-7, 2294984 | open |
+| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | make-signoff-7, 2294984 | met |
+| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | make-signoff-7, 2294984 | met on RTL and gates |
+| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | make-signoff-7, 2294984 | met |
+| idle power | at most 15% of full 256-QAM load, standard cells | 10.97%: 18.53 against 168.89 mW of standard cells at the typical corner (clock group 9.86 mW idle) | make-signoff-7, 2294984 | met |
+| full-load power | none | block 189.2 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | make-signoff-7, 2294984 | |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.043%, 0.119% for a quad under the top | make-signoff-7, 2294984 | met |
+| DC electromigration | no grid segment over the technology's limit | worst segment at 0.174 of its limit (typical currents) | make-signoff-7, 2294984 | met |
+| quad utilization | 52% | 51.92% routed | make-signoff-7, 2294984 | met |
+| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | make-signoff-7, 2294984 | met |
+| quad size | about 17,000 cells | 24,413 synthesized | make-signoff-7, 2294984 | over plan |
+| top size | about 12,000 cells | 22,752 synthesized (quads as black boxes) | make-signoff-7, 2294984 | over plan |
+| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | make-signoff-7, 2294984 | met |
+| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | make-signoff-7, 2294984 | met |
+| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20, block 27 of 30 and 19 of 20; with `--seed 11`, for information, quad 26 of 30 and 16 of 20, block 26 of 30 and 20 of 20 | make-signoff-7, 2294984 | met |
+| coverage | 90% of lines and branches | both levels pass | make-signoff-7, 2294984 | met |
+| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | make-signoff-7, 2294984 | met |
+| electrical | Liberty and SDC limits | quad passes; block: 58 pins on `test_mode` over the slew limit, worst 4.48 ns against 2.51 ns at the slow corner | make-signoff-7, 2294984 | open at the block |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`; block FAIL on electrical and clocks (core port skew 0.525 ns against 0.5 ns), and with `--release` on record as well | make-signoff-7, 2294984 | quad signed off, block not |
 
 Open items stand in `signoff/pending`, each with its figure. The plan's
 `core_clk` trunk on TopMetal1 is built in buffered form: each quad clock pin
 has a branch of three buf_16 stages of its own from the tree's root, drawn
-round the packet buffers (Block floorplan, section Clock tree). The route
-ECO trims the extracted tree for the flat skew (Block floorplan, section
-Route ECO).
+round the packet buffers (Block floorplan, section Clock tree). The top's
+registers are balanced to the quads' registers at the tree stage, and the
+route ECO brings the quad pins to the top's extracted mean (Block
+floorplan, sections Clock tree and Route ECO).
 
 ## Release 1.0
 
@@ -219,8 +222,11 @@ block with the quad's GDS merged in, and the sky130 reference), runs
 `qam_bank`, runs the own
 checks on the result and prints a summary whose exit status is 0 only if
 both verdicts are PASS or OPEN and every failing own check has its row in
-`signoff/pending`. It takes about three hours (make-signoff-5) with six flow
-threads and four sign-off cores. Other targets:
+`signoff/pending`. It takes about two and a half hours (make-signoff-7)
+with six flow threads and four sign-off cores. It writes the figures of
+both levels to `runs/signoff.csv`, which `signoff run --release` compares
+with the run it judges, so a release commits that file from its own `make
+signoff` before the release runs. Other targets:
 
 | target | what it does |
 |---|---|
