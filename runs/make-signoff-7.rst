@@ -92,7 +92,11 @@ The flat skew is wider than in any development run of the same flow
 (dev14: 1.037 ns), with the top's registers over 1.5 ns; the tree that the
 balance builds moves with the placement, and this placement comes from the
 block's first synthesis and floorplan with the present constraints, at six
-threads. The late registers were not read in this run.
+threads. A plain routed reading of the top's register clock pins (sign-off's
+slow extraction, no derates) gives the ends: the ``CHAN_CFG`` gates 9 and
+11 last at 4.90 ns, gate 10 first at 3.39 ns, and 107 free registers after
+4.5 ns (mean of the free registers 4.32 ns, against 3.76 to 4.01 ns for the
+gated groups).
 
 Views
 -----
