@@ -1174,7 +1174,9 @@ proc balance_branches {tolerance passes} {
       if {$far} {
         set reach_net [odb::dbNet_create $block clock_reach_$reached_far]
         $reach_net setSigType CLOCK
-        set reach_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_reach_$reached_far]
+        # The buffer's name differs from its net's: sign-off's reader leaves a
+        # net partly annotated whose name is also an instance's (dev13, dev19)
+        set reach_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_reach_buffer_$reached_far]
         lassign [[$best_driver findITerm X] getAvgXY] found bx by
         $reach_buffer setLocation $bx $by
         $reach_buffer setPlacementStatus PLACED
