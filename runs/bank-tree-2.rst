@@ -225,3 +225,25 @@ hold after the tree stage's repair are +0.87 and +0.03 ns (dev18) and +0.36
 and +0.01 ns (dev19); both global routes ended without overflow. Neither
 run had finished its detailed route and ECO when this record was written,
 so neither has a routed figure here.
+
+Routed afterwards (added once they finished):
+
+.. code-block:: text
+
+   dev18   route ECO on its own extraction: top core_clk sinks up to 4.184 ns (dev14 4.621 ns,
+           make-signoff-7 4.717 ns, same reading); AXI offset 0.040 ns routed, 0.122 ns tuned;
+           after the hold pass setup +0.505 ns, hold +0.009 ns (predicted +0.715 and +0.100 ns)
+   dev19   sign-off's layout and timing checks: setup +0.82189 ns, hold +0.081903 ns;
+           electrical passes (test_mode buffered), clocks passes (core port skew within 0.5 ns);
+           parasitics FAILS: 28 nets partly annotated, clock_reach_0 ... (the far taps'
+           buffers and nets had one name, the fault of dev13's quad output buffers)
+           clock tree check: skew 0.7026 ns slow (0.3975 typical, 0.2578 fast), top sinks
+           3.703 to 4.406 ns, quad pins 1.664 to 1.756 ns, AXI pairs -0.086 to -0.049 ns;
+           flat timing setup +0.3808 ns, hold +0.0176 ns; both checks fail on the 28 partly
+           annotated nets
+
+dev19's skew and AXI figures meet their limits, but they are read with 28
+far-tap nets partly annotated, so they are not a pass; the buffers now take
+their own names (commit 5b09018), which has not been run. dev18's own
+extraction read hold +0.009 ns after the ECO's hold pass, short of its
+0.1 ns margin; its sign-off checks had not finished when this was added.

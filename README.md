@@ -41,8 +41,14 @@ its design repair with `test_mode` free, and the tree balance gathers every
 AXI partner and reaches late groups through buffered taps up to 800 um
 away. At the tree stage the top's registers then span 3.64 to 4.06 ns by
 estimate, against 3.64 to 4.50 ns for make-signoff-7's flow (development
-runs dev18 and dev19 against dev14, run bank-tree-2), but neither change
-has been routed or been through `make signoff` yet. `runs/signoff.csv`
+runs dev18 and dev19 against dev14, run bank-tree-2). Routed from
+synthesis (dev19), sign-off's layout and timing checks read setup
++0.822 ns and hold +0.082 ns with the electrical and clocks checks
+passing, and the project's clock tree check reads 0.703 ns of flat skew
+with the AXI pairs within 0.09 ns; but 28 nets of the far taps were read
+partly annotated there, because their buffers shared their names, which
+commit 5b09018 changes and no run has checked yet. None of these changes
+has been through `make signoff`. `runs/signoff.csv`
 now holds make-signoff-7's figures. The open items stand in
 `signoff/pending`.
 
