@@ -430,11 +430,32 @@ if {[info exists ::env(BANK_ECO_REROUTE)] && $::env(BANK_ECO_REROUTE) eq "all"} 
   global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
 }
 detailed_route {*}$::all_args
+# Three rounds of antenna repair and route. repair_antennas returns true
+# even after finding no violation (the setup pass of development run dev20
+# routed twice more after 'Found 0 antenna violations'), so these rounds
+# always run, and in dev20's hold pass they ended with one net still over
+# the ratio (stage_data[32] at a hold buffer, 214.84 against 200), which
+# sign-off's antenna check failed.
 set rounds 0
 while {$rounds < 3 && [repair_antennas]} {
   detailed_route {*}$::all_args
   incr rounds
 }
+# Then the count of violating nets that check_antennas returns decides: up
+# to three more rounds, whose diodes leave the flow's 30% ratio margin as
+# at global route, since a diode sized to the bare limit can fall short
+# again once the router redraws the net.
+set rounds 0
+while {[set violations [check_antennas]] > 0} {
+  if {$rounds == 3} {
+    puts "eco: $violations nets still break an antenna rule after [expr {$rounds + 3}] rounds of repair"
+    break
+  }
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$::all_args
+  incr rounds
+}
+puts "eco: antenna rounds after the first three: $rounds"
 
 # No extraction after the last route, because extract_parasitics drops the
 # router's minimum-area patches from the database. The pass's output is
