@@ -247,3 +247,54 @@ far-tap nets partly annotated, so they are not a pass; the buffers now take
 their own names (commit 5b09018), which has not been run. dev18's own
 extraction read hold +0.009 ns after the ECO's hold pass, short of its
 0.1 ns margin; its sign-off checks had not finished when this was added.
+
+dev20: the release commit's flow at six threads (654b44e, then 27cadee)
+------------------------------------------------------------------------
+
+dev20 ran the block from synthesis at commit 654b44e (the flow of e95df94
+with the far-tap buffers named ``clock_reach_buffer_N``, commit 5b09018)
+with six threads, the thread count of ``make signoff``, on the quad of
+make-signoff-7, beside the release run started from the same commit. At
+the tree stage the top's registers spanned 3.659 to 4.008 ns at the slow
+corner by estimate (goal 3.834 ns, 29 far taps kept), the AXI transfer
+offset was 0.014 ns, and setup and hold after the tree's repair were
++0.36 and +0.01 ns.
+
+Sign-off's layout and timing checks (corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, routing, antenna, placement)
+then passed, parasitics included, except antenna:
+
+.. code-block:: text
+
+   FAIL antenna  stage_data[32] on Metal2 at u_pbuf0/hold7226/A (ratio 214.84, at most 200.00)
+
+The net is a hold buffer's input on a scan data path that the route ECO's
+hold pass had lengthened. The ECO's antenna loop repairs and routes while
+``repair_antennas`` returns true, at most three times; that return is true
+also after "Found 0 antenna violations" (its setup pass routed twice more
+with nothing to repair), and in the hold pass the three rounds found 17,
+2 and 1 violations and the last diode did not clear the net. The release
+run of 654b44e was stopped in its block's first detailed route, since at
+a fixed thread count it repeats dev20.
+
+Commit 27cadee keeps the three rounds and adds up to three more while
+``check_antennas`` counts a violating net, with the 30% ratio margin of
+the global route's repair. dev20b ran dev20's hold pass again with it and
+the rest of the flow from there: two more rounds (one diode each) left no
+violation, and sign-off's checks read:
+
+.. code-block:: text
+
+   dev20b  sign-off's layout and timing checks: all 11 pass; setup +0.86753 ns (slow, func),
+           hold +0.035469 ns (fast, u_packet_writer/stage_data[7] to u_pbuf1 A_DIN[7])
+           route ECO hold pass: predicted setup +0.953 ns and hold +0.100 ns,
+           extracted +0.868 and +0.035 ns
+           clock tree check: PASS, skew 0.5584 ns slow (0.2943 typical, 0.2150 fast),
+           top sinks 3.846 to 4.404 ns, quad pins 1.743 to 1.765 ns,
+           AXI pairs +0.038 to +0.075 ns slow
+           flat timing: PASS, setup +0.3808 ns, hold +0.0176 ns
+
+The tree thus meets the flat skew limit on the routed block for the first
+time in a run of the release flow, with 0.24 ns of room, and the AXI pairs
+are within 0.08 ns against 0.3 ns. The release run was started again from
+27cadee.

@@ -7,7 +7,8 @@ all with ideal clocks until a clock tree is built and on sign-off's
 extraction once routed. Area is the standard-cell area without fill at the
 stage reached. The records of this page's runs are the files beside it.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from
-``make signoff``, and the copy here holds make-signoff-7's figures of both levels.
+``make signoff``, and the copy here holds the release 1.1 run's figures of
+both levels.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +343,43 @@ stage reached. The records of this page's runs are the files beside it.
      - 0
      - 0
      - 554,482
+   * - bank-tree-2, dev20
+     - qam_bank
+     - 654b44e (from synthesis, six threads)
+     - finished, sign-off's layout and timing checks, antenna fails (one net)
+     - +0.868
+     - 0
+     - +0.035
+     - 0
+     - 0 (router)
+     - 554,140
+   * - bank-tree-2, dev20b
+     - qam_bank
+     - 27cadee (dev20's route ECO hold pass again)
+     - finished, sign-off's layout and timing checks pass, clock tree check passes
+     - +0.868
+     - 0
+     - +0.035
+     - 0
+     - 0 (router)
+     - 554,150
+   * - release-1.1, qam_quad
+     - qam_quad
+     - 27cadee (release 1.1 is f696945)
+     - sign-off, PASS (release run PASS)
+     - +0.381
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 453,326
+   * - release-1.1
+     - qam_bank
+     - 27cadee (release 1.1 is f696945)
+     - sign-off, PASS (release run PASS)
+     - +0.868
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 554,149
