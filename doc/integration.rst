@@ -10,23 +10,14 @@ the views listed at the end. This page gives what the chip team needs to
 place, supply, clock and time the block. The behaviour at the ports is in
 the interface description (Interface of the modulator bank).
 
-The block is not signed off. Every figure below names the run that produced
-it. make-signoff-5 is the last run of ``make signoff`` (commit d3ebd61,
-release 1.0, records in ``runs/``): it went through both levels and the
-project's own checks in one piece, on the present RTL, and the views of
-this page were built from its routed databases. The quad passes sign-off
-there; the block misses setup by 0.007 ns at one endpoint, the mutant bar
-and the flat skew limit (section Open items). Figures that still come from
-an earlier run say so.
-
-A later run, make-signoff-7 (commit 2294984, the attempt at release 1.1),
-has closed the block's setup (+0.640 ns), the mutant bar (27 of 30) and
-flat timing, with the quad unchanged, but the block fails sign-off there
-on the slew of the ``test_mode`` net (4.48 ns at the slow corner from the
-pin straight to its 63 loads) and on the core reset synchronizer's clock
-arrival among the core port registers (0.525 ns against 0.5 ns), and the
-flat skew is 1.51 ns. Its record is ``runs/make-signoff-7.rst``. No views
-were released from it, so this page stays with release 1.0.
+Both levels are signed off in release 1.1 (commit f696945). Every figure
+below names the run that produced it. The release 1.1 run is one ``make
+signoff`` of commit 27cadee in a clean clone, with both ``--release`` runs
+and ``make views`` on its routed databases (records in ``runs/``,
+``runs/release-1.1.rst``): the quad and the block give SIGNOFF PASS with
+and without ``--release``, and every own check of the project passes. The
+views of this page were built from that run's routed databases. Figures
+that come from an earlier run say so.
 
 Outline and layers
 ------------------
@@ -73,7 +64,7 @@ interleave.
 
 Signal pins are 0.72 um deep and 0.20 um wide, and ``core_clk`` is a
 1.64 um square. The table below is generated from the routed block of
-make-signoff-2 by ``flow/views/pin_table.tcl`` (``make views-pins``),
+the release 1.1 run by ``flow/views/pin_table.tcl`` (``make views-pins``),
 because the block has 337 signal pins. Positions are the pin centres along the edge, ``y`` on the
 west and east edges and ``x`` on the south edge, and the bits are listed in
 the order in which they stand.
@@ -107,21 +98,21 @@ it no figure.
      - sum (limit 3%)
    * - ``VDD``
      - 0.078%
-     - 0.045%
-     - 0.123%
+     - 0.057%
+     - 0.135%
    * - ``VSS``
      - 0.076%
-     - 0.050%
-     - 0.126%
+     - 0.066%
+     - 0.142%
 
-These are make-signoff-5's figures (the project's IR split check on the
+These are the release 1.1 run's figures (the project's IR split check on the
 sign-off IR runs of both levels), at the typical corner and the workload
 power. The sign-off IR run feeds each net over the whole length of its
 TopMetal2 pins, so it counts no drop along the straps themselves. Fed from
 the west and east edges alone, a strap of 11.7 ohm (0.0145 ohm per square
-over 4,826.88 um at 6 um) that carries one 63rd of the block's 187.9 mW
-(make-signoff-5, typical corner, 2.49 mA at 1.2 V) drops ``I x R / 8`` =
-3.6 mV, 0.30%, in its middle. That is an estimate with the current spread
+over 4,826.88 um at 6 um) that carries one 63rd of the block's 189.8 mW
+(release 1.1, typical corner, 2.51 mA at 1.2 V) drops ``I x R / 8`` =
+3.7 mV, 0.31%, in its middle. That is an estimate with the current spread
 evenly along the strap, and it stays within the top level's 1.0%.
 
 Clocks
@@ -155,7 +146,7 @@ register file are timed as ordinary paths. The block builds its ``axi_clk``
 tree to the ``core_clk`` arrival at the AXI front end, and any skew between
 the two pins adds to the offset in the last row below.
 
-Insertion delays from the pin, from make-signoff-5 at each corner:
+Insertion delays from the pin, from the release 1.1 run at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -164,38 +155,37 @@ Insertion delays from the pin, from make-signoff-5 at each corner:
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - ``core_clk``, all 16,710 sinks of the flat block, least to most
-     - 3.89 to 4.77
-     - 2.43 to 3.03
-     - 1.65 to 2.06
+   * - ``core_clk``, all 16,712 sinks of the flat block, least to most
+     - 3.85 to 4.40
+     - 2.45 to 2.74
+     - 1.66 to 1.87
    * - ``core_clk``, mean over the flat block
-     - 4.24
-     - 2.73
-     - 1.86
+     - 4.18
+     - 2.66
+     - 1.80
    * - ``core_clk``, skew over the flat block (limit 0.8)
-     - 0.88
-     - 0.60
-     - 0.41
+     - 0.56
+     - 0.29
+     - 0.22
    * - ``axi_clk``, mean over the top's port registers
-     - 3.92
-     - 2.49
-     - 1.68
+     - 3.80
+     - 2.43
+     - 1.67
    * - ``ts_clk``, mean over the top's port registers
-     - 1.89
-     - 1.17
-     - 0.76
+     - 1.73
+     - 1.09
+     - 0.72
    * - ``axi_clk`` against ``core_clk`` at the transfer registers, worst
        pair (limit 0.3)
-     - 0.10
-     - 0.03
+     - 0.08
      - 0.02
+     - 0.03
 
 The ``core_clk`` rows and the transfer pairs come from the project's clock
 tree check on the flat block (both levels' netlists and sign-off
 parasitics). The ``axi_clk`` and ``ts_clk`` rows are the sign-off figures of
-the top at its port registers. The limit of 5.1 ns on insertion holds at
-every corner; the skew at the slow corner misses its limit and is an open
-item. The Liberty models
+the top at its port registers. The limits of 5.1 ns on insertion and of 0.8 ns on
+skew hold at every corner. The Liberty models
 already contain these delays in their arcs, so the chip adds none of its
 own for the block.
 
@@ -414,11 +404,10 @@ removal included. The report is ``build/views/qam_bank_timing_model.txt``
 and ``build/views/qam_quad_timing_model.txt``. A positive difference means
 that the model asks more, or answers later, than the routed level.
 
-The figures below come from run views-models-1, which ran ``quad-views``
-and ``make views`` on the routed databases of make-signoff-5. Each cell
-gives the largest difference over all ports, in ns, and the port that shows
-it. The block's models were written with the quad models that the block was
-built with, those of release 1.0.
+The figures below come from the release 1.1 run's ``make views``, on that
+run's routed databases. Each cell gives the largest difference over all
+ports, in ns, and the port that shows it. The block's models were written
+with the quad models that the block was built with, those of the same run.
 
 .. list-table:: ``qam_quad``, quad model against the routed quad
    :header-rows: 1
@@ -436,13 +425,13 @@ built with, those of release 1.0.
      - -0.011 (``smp_chan[1]``)
      - -0.011 (``test_mode``)
    * - clock to output, latest
-     - +0.001 (``sts_live[0]``)
-     - +0.001 (``sts_live[2]``)
-     - +0.001 (``sts_underrun[1]``)
+     - +0.001 (``scan_out[0]``)
+     - +0.001 (``scan_out[0]``)
+     - +0.001 (``scan_out[0]``)
    * - clock to output, earliest
-     - +0.001 (``sts_live[3]``)
-     - +0.001 (``sts_live[2]``)
-     - +0.001 (``smp_i[2]``)
+     - +0.001 (``scan_out[0]``)
+     - +0.001 (``scan_out[0]``)
+     - +0.001 (``scan_out[0]``)
 
 .. list-table:: ``qam_bank``, block model against the routed block with the quads as their models
    :header-rows: 1
@@ -452,21 +441,21 @@ built with, those of release 1.0.
      - typical
      - fast
    * - setup at inputs
-     - +0.058 (``ts_data[28]``)
-     - +0.021 (``scan_in[13]``)
-     - -0.010 (``ts_data[1]``)
+     - +0.073 (``scan_in[13]``)
+     - +0.045 (``test_mode``)
+     - +0.033 (``test_mode``)
    * - hold at inputs
-     - -0.056 (``ts_data[22]``)
-     - -0.023 (``scan_en``)
-     - +0.009 (``ts_data[1]``)
+     - -0.073 (``scan_in[11]``)
+     - -0.052 (``test_mode``)
+     - -0.036 (``test_mode``)
    * - clock to output, latest
-     - +0.027 (``axi_rdata[24]``)
-     - +0.020 (``axi_rdata[16]``)
-     - +0.023 (``ts_ready``)
+     - -0.043 (``smp0_q[15]``)
+     - -0.021 (``smp2_q[15]``)
+     - +0.016 (``axi_rdata[14]``)
    * - clock to output, earliest
-     - -0.030 (``scan_out[3]``)
-     - +0.017 (``axi_rdata[24]``)
-     - +0.022 (``ts_ready``)
+     - -0.045 (``scan_out[15]``)
+     - -0.022 (``scan_out[10]``)
+     - +0.014 (``axi_rdata[14]``)
 
 A few of the block's arcs at the slow corner, routed and modelled:
 
@@ -479,46 +468,51 @@ A few of the block's arcs at the slow corner, routed and modelled:
      - model (ns)
    * - ``smp0_req``
      - setup
-     - -1.862
-     - -1.826
+     - -1.861
+     - -1.794
    * - ``smp0_valid``
      - clock to output, latest
-     - 5.695
-     - 5.685
+     - 5.630
+     - 5.591
    * - ``axi_wdata[0]``
      - setup
-     - -2.143
-     - -2.139
+     - -2.055
+     - -2.051
    * - ``axi_rdata[0]``
      - clock to output, latest
-     - 5.936
-     - 5.961
+     - 5.762
+     - 5.787
    * - ``ts_data[0]``
      - setup
-     - 0.271
-     - 0.321
+     - 0.346
+     - 0.409
    * - ``ts_ready``
      - clock to output, latest
-     - 3.033
-     - 3.008
+     - 2.952
+     - 2.913
    * - ``core_rst_n``
      - setup
-     - 2.260
-     - 2.295
+     - 3.328
+     - 3.397
    * - ``test_mode``
      - setup
-     - 3.172
-     - 3.212
+     - 4.967
+     - 5.003
 
 The quad's model follows the routed quad within 0.014 ns at every port and
-corner. The block's model follows the routed block within 0.03 ns on every
-output and within 0.06 ns on every input, and is optimistic on no setup
-check by more than 0.010 ns. At the slow corner it asks about 0.04 ns more
-setup and 0.04 ns less hold than the routed block at most inputs, and the
-cause of that offset has not been read. Its earliest clock to
-output is up to 0.030 ns early at the slow corner and 0.022 ns late at the
-fast corner, and a hold check at the chip's receiving register is that much
-optimistic at the fast corner.
+corner. The block's model follows the routed block within 0.045 ns on every
+output and within 0.073 ns on every input, ``test_mode`` included, whose
+difference was 0.58 ns in make-signoff-7 while its net was unbuffered. Its
+differences are mostly one offset: at the slow corner it asks a median of
+0.062 ns more setup and 0.067 ns less hold at the inputs and answers a
+median of 0.039 ns early at the outputs, as if its clock arrived about
+0.05 ns before the routed block's; at the fast corner the offset is about
+0.01 ns. The cause of that offset has not been read. The model is
+optimistic on no setup check at the block's inputs. It is optimistic for
+hold at the inputs by up to 0.073 ns at the slow corner and 0.036 ns at the
+fast corner (``test_mode``), for setup at a chip register that a block
+output feeds by up to 0.043 ns at the slow corner, and for hold there by up
+to 0.014 ns at the fast corner.
 
 Release 1.0 showed the block's model up to 2.1 ns pessimistic in setup at
 ``test_mode`` and ``core_rst_n``. The model was right there. Both ports
@@ -549,17 +543,19 @@ design:
   block model's own.
 * The quad's models are exact at the slews of its own drivers, but in the
   block its inputs see other slews, up to 1.05 ns at the slow corner
-  (``u_quad2/scan_en``), and the models' setup and hold arcs do not follow
-  them. At the slews that the routed block gives ``u_quad2`` at the slow
-  corner, the model asks less setup than the routed quad by up to 0.36 ns
+  (``u_quad2/scan_en``, make-signoff-5's block, run views-models-1), and
+  the models' setup and hold arcs do not follow them. At the slews that
+  make-signoff-5's routed block gave ``u_quad2`` at the slow corner, the
+  model asks less setup than the routed quad by up to 0.36 ns
   (``scan_en``), 0.22 ns at ``sym_valid``, 0.14 ns at ``rst_n`` and
-  0.10 ns at ``smp_req``, and more hold by up to 0.27 ns, while its clock to
-  output is 0.017 ns late. The block's sign-off timing carries this error
+  0.10 ns at ``smp_req``, and more hold by up to 0.27 ns, while its clock
+  to output is 0.017 ns late. These slews have not been read on the
+  release 1.1 block. The block's sign-off timing carries this error
   into the quads. The flat checks do not, since they time the quads'
   netlists.
-* The power figures (the workload power of 187.9 mW and the idle-power
-  ratio), and the IR drop and the strap estimate built on them, are at the
-  typical corner only. The memories enter them through their typical
+* The power figures (the workload power of 189.8 mW and the idle-power
+  ratio of 11.33%), and the IR drop and the strap estimate built on them,
+  are at the typical corner only. The memories enter them through their typical
   Liberty view, and the idle-power check runs its activity on a behavioural
   memory model.
 * At the top level the IR run sees the quads as abstracts, and inside each
@@ -568,28 +564,12 @@ design:
 Open items
 ----------
 
-These misses stand in the project's list of open items, each with its
-figure from make-signoff-5. They are the next work on the block and are
-listed here because several of them touch the chip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - miss
-   * - block setup
-     - Setup misses by 0.007 ns at the slow corner at one endpoint, from the
-       TS FIFO reader to the packet writer, inside the block; hold passes
-       (+0.060 ns). No port budget is affected.
-   * - block mutants
-     - 25 of 30 mutants are caught (83.3% against a bar of 85%); the five
-       survivors are argued in the open items.
-   * - flat timing
-     - The flat block shows the block's own setup miss above and no other;
-       hold passes at +0.018 ns.
-   * - clock tree
-     - The flat ``core_clk`` skew is 0.883 ns at the slow corner against
-       0.8 ns (0.60 typical, 0.41 fast): event counter registers arrive last
-       (4.77 ns) and one packet writer register first (3.89 ns). The quads'
-       registers lie inside that spread, and insertion and the AXI balance
-       pass.
+Sign-off leaves none: the release 1.1 run passes every check at both
+levels with ``--release``, and the project's list of open items is empty.
+What was not run, and the weaknesses that the records list, stand in
+``runs/release-1.1.rst`` and the verification chapter of the
+specification: the kit's extra DRC rules and the density check were left
+out of the release runs at this size (the block's own sign-off in ``make
+signoff`` ran the extra rules and passed), no flat DRC or LVS of the block
+with the quads and memories drawn in has been run, and the stricter
+antenna deck has not been run on the block's GDS.

@@ -421,9 +421,9 @@ follow the tree:
 * The constraints are read again, so that the port budgets count from the
   tree's mean arrival, and timing is repaired at both corners.
 
-The project's clock tree check on make-signoff-5's block (commit d3ebd61),
+The project's clock tree check on the release 1.1 block (commit 27cadee),
 on sign-off's parasitics and derates, gives these arrivals from the block
-pin, after the route ECO's trim (section Route ECO):
+pin, after the route ECO's quad pin correction (section Route ECO):
 
 .. list-table::
    :header-rows: 1
@@ -432,27 +432,29 @@ pin, after the route ECO's trim (section Route ECO):
      - slow corner (ns)
      - fast corner (ns)
    * - quad clock pins
-     - 1.70 to 1.77
-     - 0.81 to 0.86
+     - 1.74 to 1.77
+     - 0.80 to 0.82
    * - quad registers (pin to register, inside the quad)
      - 2.28 to 2.48
      - 0.93 to 1.05
    * - top registers
-     - 3.89 to 4.77, mean 4.51
-     - 1.65 to 2.06, mean 1.95
+     - 3.85 to 4.40, mean 4.12
+     - 1.66 to 1.84, mean 1.75
    * - AXI front end (``axi_clk``), mean
-     - 4.11
-     - 1.77
+     - 3.99
+     - 1.75
    * - register file interface registers, mean
-     - 4.17
-     - 1.76
+     - 4.04
+     - 1.73
 
 The split of the insertion budget, 1.8 ns to a quad pin and 3.0 ns inside
-it, holds, and so does the insertion limit of 5.1 ns. The skew limit of
-0.8 ns does not: the flat skew is 0.883 ns at the slow corner (1.29 ns in
-make-signoff-4, before the trim), between event counter registers that
-arrive last and one packet writer register on the free tree that arrives
-first (open item checks:clock_tree).
+it, holds, and so do the insertion limit of 5.1 ns and the skew limit of
+0.8 ns: the flat skew over all 16,712 sinks is 0.558 ns at the slow corner
+(0.294 typical, 0.215 fast), and the AXI pairs are 0.038 to 0.075 ns apart
+at the slow corner against 0.3 ns. Before the gathered partners and the
+buffered far taps (commit e95df94) the same check read 0.883 ns in release
+1.0 and 1.51 ns in make-signoff-7 (runs release-1.0, make-signoff-7 and
+bank-tree-2).
 
 Scan chains
 -----------
@@ -574,7 +576,13 @@ therefore ends with a repair on the routed block's own parasitics
    route laid it. On a routed block ``repair_timing`` switches to routed
    parasitics and its own incremental route already takes the wires off
    the nets it changes (373 of 753 touched nets in bank-eco-2's hold pass),
-   which the log counts apart. Antenna repair follows.
+   which the log counts apart. Antenna repair follows: three rounds of
+   ``repair_antennas`` and detailed routing, then up to three more, with
+   the global route's 30% ratio margin, while ``check_antennas`` still
+   counts a violating net. ``repair_antennas`` returns true whether or not
+   it found a violation, so its return cannot end the loop, and in
+   development run dev20 the first three rounds left one hold buffer's
+   input at a ratio of 214.84 against 200 (run bank-tree-2).
 #. After each pass, ``flow/qam_bank/eco_report.tcl`` extracts the pass's
    route and sets the pass's predicted slacks and clock arrivals against
    it. On make-signoff-5's first route the clock sinks below touched clock

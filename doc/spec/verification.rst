@@ -542,7 +542,9 @@ Mutants
 
 The mutants check of ``signoff`` draws 30 mutants over all modules of a
 level and 20 more in its control logic, and the benches must catch 26 and 14
-of them. The block's draw covers the quads' RTL as well.
+of them. The block's draw covers the quads' RTL as well. The figures are
+those of the release 1.1 run, whose RTL and benches are those of
+make-signoff-7, which drew the same mutants with the same outcome.
 
 .. list-table::
    :header-rows: 1
@@ -552,22 +554,29 @@ of them. The block's draw covers the quads' RTL as well.
      - all modules
      - control logic
    * - ``qam_quad``
-     - make-signoff-5
+     - release 1.1
      - 26 of 30 (two more proved equivalent, one set aside)
      - 19 of 20
    * - ``qam_bank``
-     - mutants-s6, present RTL, bench without the idle trials
-     - 26 of 30
-     - 19 of 20
-   * - ``qam_bank``
-     - mutants-m, present RTL and bench
+     - release 1.1
      - 27 of 30
      - 19 of 20
+   * - ``qam_bank``
+     - mutants-s6, the same draw on the bench without the idle trials
+     - 26 of 30
+     - 19 of 20
 
-Both block runs draw the same mutants. The feed gate's ``|active`` term held
-at 1 survived mutants-s6 and is caught in mutants-m by the idle trials of
-``drain``. The check still ends in a failure in mutants-m, but only because
-a pending row for the block's mutants is left over with no miss under it.
+The feed gate's ``|active`` term held at 1 survived mutants-s6 and is
+caught since then by the idle trials of ``drain``. The quad's survivors are
+a coder's block register bit held low while its channel is not live
+(mutant 8), the sample rounding's limit select inverted (12), the
+interleaver's ``lookup_base_lane`` without reset (29) and one framer chunk
+term held low (32), and in control logic a bit of the drain counter (106).
+The review draws of the release 1.1 run with ``--seed 12``, made as
+information with no test changed for them, caught 29 of 30 and 16 of 20
+in the quad and 25 of 30 and 16 of 20 in the block, one under the bar of
+26; their survivors are listed in the run's record and stand as
+weaknesses of the benches.
 The block's survivors are the ones below. The proofs of 0, 29 and 97 stayed
 undecided on the whole block. That of 21 reports a difference on a model
 without flops, which is the gated clock itself. None of them changes what

@@ -12,51 +12,22 @@ polyphase interpolator. An outside channel combiner pulls 16-bit I/Q samples
 from each quad, four samples per symbol. A sky130hd build of the same RTL is
 kept as the reference.
 
-![routed qam_bank, make-signoff-7](runs/qam_bank_routed.png)
+![routed qam_bank, release 1.1](runs/qam_bank_routed.png)
 
-The design is **not signed off**. Release 1.0 is commit d3ebd61 (section
-Release 1.0 below). Release 1.1 has not been cut. Its run, make-signoff-7,
-a `make signoff` in one piece from a clean clone of commit 2294984 with
-both `--release` runs beside it (record: `runs/make-signoff-7.rst`), gives
-SIGNOFF PASS for the quad `qam_quad`, with and without `--release`. The
-block `qam_bank` fails it. Its setup (+0.640 ns) and hold (+0.060 ns) now
-pass at every corner and in both modes, as do DRC, LVS, routing, antennas,
-IR, power, equivalence, gate-level simulation and the mutants, and these
-misses are left:
-
-* electrical: `test_mode` drives its 63 loads straight from the pin, at
-  4.48 ns of slew against 2.51 ns at the slow corner, because the flow's
-  reading holds it low and the resizer then leaves its net alone;
-* clocks: the core reset synchronizer's first stage arrives 0.525 ns after
-  the mean of the core port registers (limit 0.5 ns);
-* record, in the release run only: `runs/signoff.csv` of that commit
-  still held make-signoff-5's figures;
-* own checks: the flat `core_clk` skew is 1.51 ns against 0.8 ns at the
-  slow corner, and one AXI and core pair is 0.335 ns apart against 0.3 ns.
-  Flat timing, EM, IR split, outline, scan shift and four-state pass
-  with idle power at 10.97% against 15%, and the reference checksums pass.
-
-Commits 203d287 and e95df94 go at these causes: the placement repair runs
-its design repair with `test_mode` free, and the tree balance gathers every
-AXI partner and reaches late groups through buffered taps up to 800 um
-away. At the tree stage the top's registers then span 3.64 to 4.06 ns by
-estimate, against 3.64 to 4.50 ns for make-signoff-7's flow (development
-runs dev18 and dev19 against dev14, run bank-tree-2). Routed from
-synthesis (dev19), sign-off's layout and timing checks read setup
-+0.822 ns and hold +0.082 ns with the electrical and clocks checks
-passing, and the project's clock tree check reads 0.703 ns of flat skew
-with the AXI pairs within 0.09 ns; but 28 nets of the far taps were read
-partly annotated there, because their buffers shared their names, which
-commit 5b09018 changes and no run has checked yet. None of these changes
-has been through `make signoff`. `runs/signoff.csv`
-now holds make-signoff-7's figures. The open items stand in
-`signoff/pending`.
+Both levels are **signed off** in release 1.1 (section Release 1.1 below).
+Its run, release-1.1, is one `make signoff` from a clean clone of commit
+27cadee, then `signoff run --release` on both levels, `make views` and a
+`--seed 12` mutant draw per level in the same clone (record:
+`runs/release-1.1.rst`). `qam_quad` and `qam_bank` give SIGNOFF PASS, with
+and without `--release`, and every own check of the project passes.
+`signoff/pending` is empty. Release 1.0 (commit d3ebd61) signed off the
+quad only and is kept below as history.
 
 ### Since release 1.0
 
-The work towards release 1.1 goes at the causes that make-signoff-5's
-records name (runs bank-tree-1, bank-eco-2, views-models-1 and
-bank-tree-2, and make-signoff-7):
+Release 1.1 closes the block at the causes that release 1.0's records
+name (runs bank-tree-1, bank-eco-2, views-models-1, bank-tree-2,
+make-signoff-7 and release-1.1):
 
 * The packet writer's staging was changed after the RTL freeze (decoded
   entry kind, staging data loaded whenever the register is empty). The
@@ -64,33 +35,38 @@ bank-tree-2, and make-signoff-7):
   netlist the worst path into the staging data is 2.93 ns against 8.90 ns.
   Its plan review is in `doc/design_review.rst` (rows P1 to P3).
 * The bench's `drain` run ends with four idle trials that catch the feed
-  gate held open: 27 of 30 mutants and 19 of 20 in control logic (run
-  mutants-m, commit 9b8ac64), against the bar of 26; make-signoff-7's
-  mutants check passes.
+  gate held open: 27 of 30 mutants and 19 of 20 in control logic, against
+  the bar of 26.
 * The block repairs setup and hold after the tree and on the global
   route's guides again, with 0.3 ns of setup in hand, and every quad
-  output with a long wire is buffered at its pin. make-signoff-7's setup
-  is +0.640 ns, against -0.007 ns in make-signoff-5. Timing-driven
-  placement stays off: the resizer stops in it with RSZ-2008 on different
-  nets of different placements (run bank-tree-1).
+  output with a long wire is buffered at its pin. Release 1.1's setup is
+  +0.868 ns, against -0.007 ns in release 1.0. The placement repair runs
+  its design repair with `test_mode` free of the flow's case analysis, so
+  that net is buffered (make-signoff-7 had it unbuffered at 4.48 ns of
+  slew). Timing-driven placement stays off: the resizer stops in it with
+  RSZ-2008 on different nets of different placements (run bank-tree-1).
 * The route ECO times every net it changes on an estimate instead of the
   wire load model and reports its predictions against a fresh extraction
-  (run bank-eco-2). Its setup pass predicts within 0.01 ns; its hold pass
-  has come 0.13 ns optimistic in setup on the nets its hold buffers
-  lengthen (dev13, dev14), with the block's setup still positive.
+  (run bank-eco-2). In release 1.1 its setup pass predicted the extracted
+  slack to the picosecond; its hold pass predicted hold at +0.100 ns where
+  extraction read +0.035 ns. Its antenna repair now loops on the count of
+  violating nets (commit 27cadee), after the first three rounds had left
+  one net over the ratio in development run dev20.
 * The top's clock tree is balanced to the quads' registers at the tree
-  stage instead of trimmed in the route ECO, and the route ECO keeps one
-  correction, the quad pins to the top's extracted mean within their
-  budget. The flat skew is not met yet: 1.51 ns in make-signoff-7, 1.04 ns
-  in dev14 on the same flow, whose latest registers were the `CHAN_CFG`
-  gates 8 to 11 with no tap within 400 um (run bank-tree-2).
+  stage instead of trimmed in the route ECO. The AXI front end's partners
+  are every core register on any path between the clocks and hang on a
+  subtree of their own, and a late group with no tap within 400 um takes
+  one up to 800 um away behind a buf_8 of its own. The flat `core_clk`
+  skew is 0.558 ns at the slow corner, against 0.883 ns in release 1.0 and
+  1.51 ns in make-signoff-7 (runs bank-tree-2 and release-1.1).
 * The quad's timing models are written on each corner's own extraction,
   one corner to a session, and follow the routed quad within 0.014 ns at
-  every corner (runs views-models-1 and make-signoff-7).
+  every corner (runs views-models-1 and release-1.1).
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
-| make-signoff-7 (2294984, release 1.1 attempt) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup +0.640 ns, hold +0.060 ns; electrical (`test_mode` slew 4.48 ns) and clocks (core port skew 0.525 ns) fail; release run also fails record | clock tree fails (skew 1.51 ns, AXI pair 0.335 ns); flat timing (setup +0.381 ns, hold +0.018 ns), EM, IR split, outline, scan shift, four-state, idle power (10.97%) and reference pass |
+| release-1.1 (27cadee; release 1.1 is f696945) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | PASS: setup +0.868 ns, hold +0.035 ns, 30 checks pass (release run PASS) | all nine pass: clock tree (skew 0.558 ns, AXI pairs within 0.075 ns), flat timing (setup +0.381 ns, hold +0.018 ns), idle power (11.33%), EM, IR split, outline, scan shift, four-state, reference |
+| make-signoff-7 (2294984, first release 1.1 attempt) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup +0.640 ns, hold +0.060 ns; electrical (`test_mode` slew 4.48 ns) and clocks (core port skew 0.525 ns) fail; release run also fails record | clock tree fails (skew 1.51 ns, AXI pair 0.335 ns); flat timing (setup +0.381 ns, hold +0.018 ns), EM, IR split, outline, scan shift, four-state, idle power (10.97%) and reference pass |
 | make-signoff-6 (1bfeb56) | stopped in the block's route ECO once dev13 had shown its misses | | |
 | make-signoff-5 (d3ebd61, release 1.0) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup -0.007 ns (1 endpoint), hold +0.060 ns; mutants 25 of 30; one stale pending row (clocks) | clock tree (skew 0.883 ns) and flat timing (setup -0.007 ns) fail; idle power (10.96%), EM, IR split, outline, scan shift, four-state and reference pass |
 | make-signoff-4 (3d30e46) | PASS: the same figures | FAIL: setup +0.156 ns, hold -0.067 ns (3 endpoints), one clock pin at 168.6 ps; mutants 25 of 30; two stale pending rows (electrical, levels) | clock tree (skew 1.29 ns) and flat timing (hold -0.067 ns) fail; the seven others pass |
@@ -100,46 +76,71 @@ bank-tree-2, and make-signoff-7):
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
-made it. All come from make-signoff-7 (commit 2294984), the latest `make
-signoff` run in one piece, unless a row says otherwise; the block's flow
-has changed since (commits 203d287 and e95df94, not yet in a `make
-signoff`). Timing is at the slow corner (1.08 V, 125 C) for setup and at
-the fast corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
+made it. All come from release-1.1, the `make signoff` of commit 27cadee
+from which release 1.1 (f696945) was cut, unless a row says otherwise.
+Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
 specification's uncertainty, on sign-off's own extraction.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | make-signoff-7, 2294984 | met |
-| core clock, block | 103 MHz, setup and hold at every corner | setup +0.640 ns, hold +0.060 ns, by the quads' views | make-signoff-7, 2294984 | met |
-| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.381 ns (inside the quads), hold +0.018 ns; slow-corner hold +0.193 ns | make-signoff-7, 2294984 | met |
-| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 1.51 ns at the slow corner (0.91 typical, 0.57 fast), insertion 3.44 to 4.95 ns (16,712 sinks); quad pins at 1.63 to 1.72 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0); the top's own sinks span 3.44 to 4.95 ns | make-signoff-7, 2294984 | skew open, insertion met |
-| AXI and core trees | within 0.3 ns at the AXI front end | -0.299 to +0.335 ns at the slow corner, -0.258 to +0.129 typical, -0.217 to +0.043 fast | make-signoff-7, 2294984 | open |
-| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | make-signoff-7, 2294984 | met |
-| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | make-signoff-7, 2294984 | met on RTL and gates |
-| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | make-signoff-7, 2294984 | met |
-| idle power | at most 15% of full 256-QAM load, standard cells | 10.97%: 18.53 against 168.89 mW of standard cells at the typical corner (clock group 9.86 mW idle) | make-signoff-7, 2294984 | met |
-| full-load power | none | block 189.2 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | make-signoff-7, 2294984 | |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.043%, 0.119% for a quad under the top | make-signoff-7, 2294984 | met |
-| DC electromigration | no grid segment over the technology's limit | worst segment at 0.174 of its limit (typical currents) | make-signoff-7, 2294984 | met |
-| quad utilization | 52% | 51.92% routed | make-signoff-7, 2294984 | met |
-| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | make-signoff-7, 2294984 | met |
-| quad size | about 17,000 cells | 24,413 synthesized | make-signoff-7, 2294984 | over plan |
-| top size | about 12,000 cells | 22,752 synthesized (quads as black boxes) | make-signoff-7, 2294984 | over plan |
-| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | make-signoff-7, 2294984 | met |
-| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | make-signoff-7, 2294984 | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20, block 27 of 30 and 19 of 20; with `--seed 11`, for information, quad 26 of 30 and 16 of 20, block 26 of 30 and 20 of 20 | make-signoff-7, 2294984 | met |
-| coverage | 90% of lines and branches | both levels pass | make-signoff-7, 2294984 | met |
-| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | make-signoff-7, 2294984 | met |
-| electrical | Liberty and SDC limits | quad passes; block: 58 pins on `test_mode` over the slew limit, worst 4.48 ns against 2.51 ns at the slow corner | make-signoff-7, 2294984 | open at the block |
-| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`; block FAIL on electrical and clocks (core port skew 0.525 ns against 0.5 ns), and with `--release` on record as well | make-signoff-7, 2294984 | quad signed off, block not |
+| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | release-1.1, 27cadee | met |
+| core clock, block | 103 MHz, setup and hold at every corner | setup +0.868 ns, hold +0.035 ns, by the quads' views | release-1.1, 27cadee | met |
+| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.381 ns (inside the quads), hold +0.018 ns; slow-corner hold +0.193 ns | release-1.1, 27cadee | met |
+| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.558 ns at the slow corner (0.294 typical, 0.215 fast), insertion 3.85 to 4.40 ns (16,712 sinks); quad pins at 1.74 to 1.77 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0) | release-1.1, 27cadee | met |
+| AXI and core trees | within 0.3 ns at the AXI front end | +0.038 to +0.075 ns at the slow corner, -0.008 to +0.024 typical, -0.035 to -0.006 fast | release-1.1, 27cadee | met |
+| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | release-1.1, 27cadee | met |
+| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | release-1.1, 27cadee | met on RTL and gates |
+| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | release-1.1, 27cadee | met |
+| idle power | at most 15% of full 256-QAM load, standard cells | 11.33%: 19.22 against 169.55 mW of standard cells at the typical corner (clock group 10.55 mW idle) | release-1.1, 27cadee | met |
+| full-load power | none | block 189.8 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | release-1.1, 27cadee | |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.066%, 0.142% for a quad under the top | release-1.1, 27cadee | met |
+| DC electromigration | no grid segment over the technology's limit | worst segment at 0.207 of its limit (a top Metal1 rail, typical currents) | release-1.1, 27cadee | met |
+| quad utilization | 52% | 51.92% routed | release-1.1, 27cadee | met |
+| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | release-1.1, 27cadee | met |
+| quad size | about 17,000 cells | 24,413 synthesized | release-1.1, 27cadee | over plan |
+| top size | about 12,000 cells | 22,752 synthesized (quads as black boxes) | release-1.1, 27cadee | over plan |
+| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | release-1.1, 27cadee | met |
+| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | release-1.1, 27cadee | met |
+| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20, block 27 of 30 and 19 of 20; with `--seed 12`, for information, quad 29 of 30 and 16 of 20, block 25 of 30 (one under the bar) and 16 of 20, with its nine survivors listed in the record | release-1.1, 27cadee | met |
+| coverage | 90% of lines and branches | both levels pass (block: 100% of lines, 99.6% of branches) | release-1.1, 27cadee | met |
+| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | release-1.1, 27cadee | met |
+| electrical | Liberty and SDC limits | both levels pass; the block's worst slew is 0.164 ns at a packet buffer data pin (limit 0.595 ns) | release-1.1, 27cadee | met |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`; block PASS, 30 checks, and PASS with `--release` | release-1.1, 27cadee | met |
 
-Open items stand in `signoff/pending`, each with its figure. The plan's
-`core_clk` trunk on TopMetal1 is built in buffered form: each quad clock pin
-has a branch of three buf_16 stages of its own from the tree's root, drawn
-round the packet buffers (Block floorplan, section Clock tree). The top's
-registers are balanced to the quads' registers at the tree stage, and the
-route ECO brings the quad pins to the top's extracted mean (Block
-floorplan, sections Clock tree and Route ECO).
+`signoff/pending` is empty. The plan's `core_clk` trunk on TopMetal1 is
+built in buffered form: each quad clock pin has a branch of three buf_16
+stages of its own from the tree's root, drawn round the packet buffers
+(Block floorplan, section Clock tree). The top's registers are balanced to
+the quads' registers at the tree stage, and the route ECO brings the quad
+pins to the top's extracted mean (Block floorplan, sections Clock tree and
+Route ECO).
+
+## Release 1.1
+
+Release 1.1 is commit f696945: commit 27cadee with the `runs/signoff.csv`
+of its own `make signoff`. In a clean clone of 27cadee, `make signoff` ran
+once (2 h 38 min, six flow threads, four sign-off cores), then `signoff
+run signoff/qam_quad.toml --release` and `signoff run
+signoff/qam_bank.toml --release` on the same build, `make views`, and one
+`--seed 12` mutant draw per level for information (record:
+`runs/release-1.1.rst`).
+
+| level | `make signoff` | `--release` |
+|---|---|---|
+| `qam_quad` | SIGNOFF PASS | SIGNOFF PASS |
+| `qam_bank` | SIGNOFF PASS | SIGNOFF PASS |
+
+The hand-off views (GDS, LEF abstracts, Liberty models at three corners,
+netlists, SPEF and the SDC of each mode, for both levels) are built by
+`make views` from that run's routed databases and read back by their
+consumers. Each timing model follows its routed level: the quad's within
+0.014 ns at every port and corner, the block's within 0.073 ns (at the
+scan inputs, slow corner) and within 0.036 ns at `test_mode`, whose
+difference was 0.58 ns while its net was unbuffered. `doc/integration.rst`
+gives the block's figures for the chip, and the port record
+(`doc/port_record.rst`) the synthesized area of both kits from the same
+run.
 
 ## Release 1.0
 
@@ -157,14 +158,14 @@ signoff/qam_bank.toml --release`, and `make views` (record:
 The hand-off views (GDS, LEF abstracts, Liberty models at three corners,
 netlists, SPEF and the SDC of each mode, for both levels) are built by
 `make views` from that run's routed databases and read back by their
-consumers; they are released with the open items above, which
-`doc/integration.rst` and `signoff/pending` list. The block's timing model
+consumers; they were released with the open items of that release, which
+the integration notes and the pending list of d3ebd61 list. The block's timing model
 follows the routed block within 0.06 ns at every port except `test_mode`
 and `core_rst_n`, where the comparison read it pessimistic by up to 2.1 ns
 in setup; run views-models-1 found that a fault of the comparison, which
 took the first path group's path only. The port record
-(`doc/port_record.rst`) gives the synthesized area of both kits from the
-same run.
+of d3ebd61 (`doc/port_record.rst`) gives the synthesized area of both kits
+from the same run.
 
 ## RTL freeze
 
@@ -228,7 +229,7 @@ block with the quad's GDS merged in, and the sky130 reference), runs
 `qam_bank`, runs the own
 checks on the result and prints a summary whose exit status is 0 only if
 both verdicts are PASS or OPEN and every failing own check has its row in
-`signoff/pending`. It takes about two and a half hours (make-signoff-7)
+`signoff/pending`. It takes about two and a half hours (release-1.1: 2 h 38 min)
 with six flow threads and four sign-off cores. It writes the figures of
 both levels to `runs/signoff.csv`, which `signoff run --release` compares
 with the run it judges, so a release commits that file from its own `make
