@@ -237,13 +237,23 @@ module qam_bank_tb;
   // edge, because Verilator lets processes woken by an edge see that edge's
   // register updates. axi_probe rises at the core falling edge before each
   // axi_clk rising edge.
-  logic axi_probe;
+  logic   axi_probe;
+  longint core_edges;
+
+  // axi_stopped holds axi_clk low from the next core rising edge on. The
+  // clock rises again at core edge axi_restart_edge, so its rising edges
+  // stay on core rising edges, and no probe comes while it is stopped.
+  bit     axi_stopped;
+  longint axi_restart_edge;
 
   initial begin : core_clocks
     realtime half;
     core_clk = 1'b0;
     axi_clk = 1'b0;
     axi_probe = 1'b0;
+    core_edges = 0;
+    axi_stopped = 1'b0;
+    axi_restart_edge = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 9.708;
     end
@@ -251,12 +261,22 @@ module qam_bank_tb;
     half = period_ns / 2.0;
     forever begin
       #(half);
+      core_edges++;
       core_clk = 1'b1;
-      axi_clk = ~axi_clk;
+      if (axi_stopped && core_edges < axi_restart_edge) begin
+        axi_clk = 1'b0;
+      end else begin
+        axi_stopped = 1'b0;
+        axi_clk = ~axi_clk;
+      end
       axi_probe = 1'b0;
       #(half);
       core_clk = 1'b0;
-      axi_probe = ~axi_clk;
+      if (axi_stopped && core_edges + 1 < axi_restart_edge) begin
+        axi_probe = 1'b0;
+      end else begin
+        axi_probe = ~axi_clk;
+      end
     end
   end
 
