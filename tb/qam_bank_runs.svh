@@ -753,7 +753,12 @@
   task automatic run_resets();
     case (case_name)
       "traffic": run_resets_traffic();
-      "axi": run_resets_axi();
+      "axi": begin
+        model_self_check();
+        transfer_trials();
+        run_resets_axi();
+      end
+      "transfer": transfer_trials();
       "ts": run_resets_ts();
       "start": run_resets_start();
       default: fail($sformatf("unknown resets case %s", case_name));
@@ -868,8 +873,9 @@
     realtime     accept_time;
     int          target;
     int          early;
+    longint      start;
 
-    model_self_check();
+    start = cycle;
     power_on_reset();
     for (int c = 0; c < 12; c++) begin
       enable_fresh(c, 1'b1, c % 5);
@@ -880,7 +886,7 @@
       end
     end
     set_requests(REQUEST_EVERY, 4'hF);
-    wait_until_cycle(1500);
+    wait_until_cycle(start + 1500);
 
     // AXI reset in each cycle of a write
     early = 0;
@@ -1073,6 +1079,414 @@
 
     finish_traffic();
     check_all_channels();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Transfer trials: a response held through a core reset and an AXI
+  // reset, and a transaction taken just before a core reset with axi_clk
+  // stopped until a chosen core edge after the release
+  // ------------------------------------------------------------------
+
+  localparam int TRANSFER_WRITE = 0;
+  localparam int TRANSFER_READ_CONFIG = 1;
+  localparam int TRANSFER_READ_ID = 2;
+
+  // Restarts of axi_clk, counted in core edges after the core reset's release
+  localparam int RESTART_EARLY_LAST = 8;
+  localparam int RESTART_LATE = 40;
+  localparam int RESTART_NONE = -1;
+
+  // A stopped-clock trial releases its core reset 1.3 ns after this core
+  // edge, counted from the handshake edge
+  localparam int RELEASE_EDGE = 35;
+
+  function automatic int between(int low, int high);
+    return low + pick(high - low + 1);
+  endfunction
+
+  function automatic realtime reset_length(int cycles);
+    return reset_min + (cycles - 32) * period_ns;
+  endfunction
+
+  function automatic string response_name(logic [1:0] response);
+    case (response)
+      RESP_OKAY: return "OKAY";
+      RESP_SLVERR: return "SLVERR";
+      RESP_DECERR: return "DECERR";
+      default: return "EXOKAY";
+    endcase
+  endfunction
+
+  // The reset asserts 1.3 ns after a probe, so an axi_clk edge passes before
+  // the next pin check and the trial does not judge when the readies drop
+  task automatic probe_core_reset(int cycles);
+    @(posedge axi_probe);
+    #(1.3);
+    core_reset_pulse(reset_length(cycles));
+  endtask
+
+  task automatic edge_axi_reset(int cycles);
+    @(posedge core_clk);
+    #(1.3);
+    axi_reset_pulse(reset_length(cycles));
+  endtask
+
+  task automatic preset_config();
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_shadow[c] = cfg_value(1'b0, c % 2 == 1, c % 5);
+      reg_write(addr_cfg(c), cfg_shadow[c]);
+    end
+  endtask
+
+  // Write presented at the next probe with bready low, returning once its
+  // response is up
+  task automatic held_write(logic [11:0] address, logic [31:0] data, output bit answered,
+                            output logic [1:0] response);
+    bit address_taken;
+    bit data_taken;
+    int waited;
+    @(posedge axi_probe);
+    axi_bready = 1'b0;
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    waited = 0;
+    while (!axi_bvalid && waited < 40) begin
+      address_taken = axi_awvalid && axi_awready;
+      data_taken = axi_wvalid && axi_wready;
+      @(posedge axi_probe);
+      if (address_taken) begin
+        axi_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        axi_wvalid = 1'b0;
+      end
+      waited++;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    answered = axi_bvalid;
+    response = axi_bresp;
+  endtask
+
+  // Read presented at the next probe with rready low, returning once its
+  // response is up
+  task automatic held_read(logic [11:0] address, output bit answered, output logic [1:0] response,
+                           output logic [31:0] data);
+    bit address_taken;
+    int waited;
+    @(posedge axi_probe);
+    axi_rready = 1'b0;
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    waited = 0;
+    while (!axi_rvalid && waited < 40) begin
+      address_taken = axi_arvalid && axi_arready;
+      @(posedge axi_probe);
+      if (address_taken) begin
+        axi_arvalid = 1'b0;
+      end
+      waited++;
+    end
+    axi_arvalid = 1'b0;
+    answered = axi_rvalid;
+    response = axi_rresp;
+    data = axi_rdata;
+  endtask
+
+  // The interrupted transaction must stay unanswered, with its ready low
+  // for the given core cycles and then high
+  task automatic expect_no_response(bit write, int cycles, string trial);
+    int seen;
+    seen = 0;
+    for (int k = 0; k < cycles / 2 + 8; k++) begin
+      if (k == cycles / 2 && write) begin
+        axi_bready = 1'b1;
+      end else if (k == cycles / 2) begin
+        axi_rready = 1'b1;
+      end
+      @(posedge axi_probe);
+      if (write ? axi_bvalid : axi_rvalid) begin
+        seen++;
+      end
+    end
+    if (seen > 0) begin
+      fail($sformatf("%s: %s high in %0d AXI cycles after the AXI reset", trial, write ? "bvalid" : "rvalid",
+                     seen));
+    end
+  endtask
+
+  // A write or read is answered OKAY and its response waits for the ready,
+  // through a core reset when asked and then through an AXI reset. It must
+  // not be performed again, and the AXI reset must change no register.
+  task automatic held_response_trial(bit write, bit with_core_reset, int target, logic [31:0] value);
+    string       trial;
+    logic [1:0]  response;
+    logic [31:0] data;
+    logic [31:0] later;
+    bit          answered;
+    int          quiet;
+
+    trial = $sformatf("%s of CHAN_CFG[%0d] held through %s", write ? "write" : "read", target,
+                      with_core_reset ? "a core reset and an AXI reset" : "an AXI reset");
+
+    // Answered, response waiting
+    if (write) begin
+      held_write(addr_cfg(target), value, answered, response);
+      if (!answered || response != RESP_OKAY) begin
+        fail($sformatf("%s: write not answered OKAY before the resets (%0d, %b), trial not run", trial, answered,
+                       response));
+        axi_bready = 1'b1;
+        return;
+      end
+      cfg_shadow[target] = value;
+      reg_expect(addr_cfg(target), value, $sformatf("%s: CHAN_CFG before the resets", trial));
+    end else begin
+      reg_write(addr_cfg(target), value);
+      cfg_shadow[target] = value;
+      held_read(addr_cfg(target), answered, response, data);
+      if (!answered || response != RESP_OKAY || data != value) begin
+        fail($sformatf("%s: read not answered OKAY with %h before the resets (%0d, %b, %h), trial not run", trial,
+                       value, answered, response, data));
+        axi_rready = 1'b1;
+        return;
+      end
+    end
+
+    // Core reset, then an access in its first cycle on the free channel
+    if (with_core_reset) begin
+      wait_cycles(between(5, 25));
+      probe_core_reset(between(32, 42));
+      if (write) begin
+        reg_expect(addr_cfg(target), 32'd0, $sformatf("%s: first read after the core reset", trial));
+      end else begin
+        later = cfg_value(1'b0, ~value[1], (int'(value[4:2]) + 2) % 5);
+        reg_write(addr_cfg(target), later);
+        cfg_shadow[target] = later;
+      end
+      wait_cycles(between(10, 50));
+    end
+
+    // AXI reset, then an access in its first cycle and no old response
+    edge_axi_reset(between(32, 42));
+    quiet = between(10, 50);
+    fork
+      begin
+        if (write) begin
+          reg_expect(addr_cfg(target), cfg_shadow[target], $sformatf("%s: first read after the AXI reset", trial));
+        end else begin
+          later = cfg_value(1'b0, 1'b1, (target + 1) % 5);
+          reg_write(addr_cfg(target), later);
+          cfg_shadow[target] = later;
+        end
+      end
+      begin
+        expect_no_response(write, quiet, trial);
+      end
+    join
+
+    // The channel that was interrupted works again
+    if (write) begin
+      later = cfg_value(1'b0, 1'b0, (target + 3) % 5);
+      reg_write(addr_cfg(target), later);
+      cfg_shadow[target] = later;
+    end
+    reg_expect(addr_cfg(target), cfg_shadow[target], $sformatf("%s: next read", trial));
+    check_all_cfg($sformatf("%s: CHAN_CFG after the trial", trial));
+  endtask
+
+  // Response of a stopped-clock trial, taken at once with its ready high
+  task automatic watch_response(bit write, output bit answered, output logic [1:0] response,
+                                output logic [31:0] data);
+    answered = 1'b0;
+    response = 2'b00;
+    data = 32'd0;
+    for (int k = 0; k < 80 && !answered; k++) begin
+      @(posedge axi_probe);
+      if (write ? axi_bvalid : axi_rvalid) begin
+        answered = 1'b1;
+        response = write ? axi_bresp : axi_rresp;
+        data = axi_rdata;
+      end
+    end
+  endtask
+
+  // A write or read is taken at axi_clk edge H, and the core reset asserts
+  // before the next axi_clk edge. axi_clk stops with it and rises again at
+  // the given core edge after the release, or runs on. The transaction must
+  // be answered SLVERR, a read with zero data, and leave CHAN_CFG as the
+  // reset left it.
+  task automatic stopped_clock_trial(int kind, int restart, int target);
+    string       trial;
+    string       clock;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] next_data;
+    logic [31:0] later;
+    logic [1:0]  response;
+    logic [1:0]  first_response;
+    logic [1:0]  next_response;
+    bit          answered;
+    bit          first_completed;
+    bit          next_completed;
+    longint      taken_edge;
+    int          other;
+
+    other = (target + 7) % CHANNELS;
+    value = cfg_value(1'b0, 1'b1, 1 + target % 4);
+    address = (kind == TRANSFER_READ_ID) ? ADDR_ID : addr_cfg(target);
+    if (restart == RESTART_NONE) begin
+      clock = "axi_clk running";
+    end else begin
+      clock = $sformatf("axi_clk restarted %0d core edges after the release", restart);
+    end
+    case (kind)
+      TRANSFER_WRITE: trial = $sformatf("write of %h to CHAN_CFG[%0d], %s", value, target, clock);
+      TRANSFER_READ_CONFIG: trial = $sformatf("read of CHAN_CFG[%0d], %s", target, clock);
+      default: trial = $sformatf("read of ID, %s", clock);
+    endcase
+    if (kind == TRANSFER_READ_CONFIG) begin
+      reg_write(addr_cfg(target), value);
+      cfg_shadow[target] = value;
+    end
+
+    // Handshake at edge H
+    @(posedge axi_probe);
+    if (kind == TRANSFER_WRITE ? !(axi_awready && axi_wready) : !axi_arready) begin
+      fail($sformatf("%s: the slave was not ready, trial not run", trial));
+      return;
+    end
+    if (kind == TRANSFER_WRITE) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = address;
+      axi_wvalid = 1'b1;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_bready = 1'b1;
+    end else begin
+      axi_arvalid = 1'b1;
+      axi_araddr = address;
+      axi_rready = 1'b1;
+    end
+    @(posedge axi_clk);
+    taken_edge = core_edges;
+
+    fork
+      watch_response(kind == TRANSFER_WRITE, answered, response, data);
+      begin
+
+        // Core reset half a core cycle after H with axi_clk stopped, or
+        // after the probe before the next edge with axi_clk running
+        if (restart == RESTART_NONE) begin
+          @(posedge axi_probe);
+        end else begin
+          @(negedge core_clk);
+        end
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+        #(1.3);
+        core_rst_n = 1'b0;
+        core_reset_bookkeeping();
+        if (restart != RESTART_NONE) begin
+          axi_restart_edge = taken_edge + RELEASE_EDGE + 1 + restart;
+          axi_stopped = 1'b1;
+        end
+        while (core_edges < taken_edge + RELEASE_EDGE) @(posedge core_clk);
+        #(1.3);
+        core_rst_n = 1'b1;
+        while (axi_stopped) @(posedge core_clk);
+
+        // Access in the first AXI cycle after the restart edge
+        if (kind == TRANSFER_WRITE) begin
+          axi_read(addr_cfg(target), first_data, first_response, first_completed);
+        end else begin
+          later = cfg_value(1'b0, target % 2 == 0, other % 5);
+          axi_write(addr_cfg(other), later, 4'hF, first_response, first_completed);
+          cfg_shadow[other] = later;
+        end
+      end
+    join
+
+    if (!answered) begin
+      fail($sformatf("%s: no response", trial));
+    end else if (kind == TRANSFER_WRITE && response != RESP_SLVERR) begin
+      fail($sformatf("%s: answered %s, expected SLVERR", trial, response_name(response)));
+    end else if (kind != TRANSFER_WRITE && (response != RESP_SLVERR || data != 32'd0)) begin
+      fail($sformatf("%s: answered %s with %h, expected SLVERR with zero data", trial, response_name(response),
+                     data));
+    end
+    if (!first_completed || first_response != RESP_OKAY) begin
+      fail($sformatf("%s: first access after the reset answered %s (completed %0d)", trial,
+                     response_name(first_response), first_completed));
+    end else if (kind == TRANSFER_WRITE && first_data != 32'd0) begin
+      fail($sformatf("%s: CHAN_CFG[%0d] reads %h in the first cycle after the reset, expected 0", trial, target,
+                     first_data));
+    end
+
+    // Lasting effect of the write, or the next read
+    expected = (kind == TRANSFER_READ_ID) ? ID_VALUE : 32'd0;
+    axi_read(address, next_data, next_response, next_completed);
+    if (kind == TRANSFER_WRITE) begin
+      if (next_data != 32'd0) begin
+        fail($sformatf("%s: answered %s and CHAN_CFG[%0d] reads %h afterwards, expected 0", trial,
+                       answered ? response_name(response) : "nothing", target, next_data));
+      end
+    end else if (!next_completed || next_response != RESP_OKAY || next_data != expected) begin
+      fail($sformatf("%s: next read answered %s with %h, expected OKAY with %h", trial,
+                     response_name(next_response), next_data, expected));
+    end
+
+    // Every other channel as the reset and the first access left it
+    if (kind == TRANSFER_WRITE) begin
+      cfg_shadow[target] = next_data;
+    end
+    check_all_cfg($sformatf("%s: CHAN_CFG after the trial", trial));
+  endtask
+
+  task automatic transfer_trials();
+    int restarts [$];
+    int errors_before;
+    int trial;
+
+    power_on_reset();
+    errors_before = failures;
+
+    // Responses held through resets, the last of each kind without the core reset
+    for (int k = 0; k < 4; k++) begin
+      if (k == 3) begin
+        preset_config();
+      end
+      held_response_trial(1'b1, k != 3, 2 + 3 * k, cfg_value(1'b1, k % 2 == 0, 2 + k % 3));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (k == 3) begin
+        preset_config();
+      end
+      held_response_trial(1'b0, k != 3, 3 + 3 * k, cfg_value(1'b0, k % 2 == 1, 1 + k));
+    end
+
+    // Transactions cut by a core reset with axi_clk stopped
+    for (int restart = 0; restart <= RESTART_EARLY_LAST; restart++) begin
+      restarts.push_back(restart);
+    end
+    restarts.push_back(RESTART_LATE);
+    restarts.push_back(RESTART_NONE);
+    trial = 0;
+    foreach (restarts[r]) begin
+      for (int kind = TRANSFER_WRITE; kind <= TRANSFER_READ_ID; kind++) begin
+        stopped_clock_trial(kind, restarts[r], (5 * trial + 1) % CHANNELS);
+        trial++;
+      end
+    end
+    if (failures == errors_before) begin
+      note($sformatf("transfer trials: 8 held responses and %0d stopped-clock trials as expected", trial));
+    end
   endtask
 
   // TS reset in each cycle of a packet and of its transfer to the core. The
