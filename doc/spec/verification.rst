@@ -56,6 +56,14 @@ resets 1.3 ns after a ``ts_clk`` falling edge. The reset then reaches every
 port it holds before the next sampling instant, so no handshake is half
 seen.
 
+The bench can also stop ``axi_clk``, as the interface allows during a core
+reset. It is then held low from the next ``core_clk`` rising edge and rises
+again at a chosen ``core_clk`` rising edge, so its rising edges stay aligned
+with those of ``core_clk``. Restarting at an even or an odd number of core
+edges puts it in either phase against the one it had. No AXI signal is
+driven or sampled while the clock is stopped, because the sampling instants
+of the AXI pins come from ``axi_clk`` itself.
+
 Combiner
 --------
 
@@ -246,9 +254,10 @@ Runs
        every counter and ``CHAN_CFG`` zero after the core reset, drops for
        exactly the whole packets sent to disabled channels
    * - ``resets,case=axi``
-     - twelve channels in traffic; an AXI reset in each cycle of a write and
+     - the transfer trials (see Transfer trials below) with no traffic; then
+       twelve channels in traffic, an AXI reset in each cycle of a write and
        of a read, then a core reset in each cycle of a write and of a read
-     - see the table below
+     - see the tables below
    * - ``resets,case=ts``
      - sixteen channels at full rate; 47 packets to channel 0 back to back,
        packet ``k`` cut by a TS reset after ``k`` beats, then one whole
@@ -302,6 +311,73 @@ that launched it came first.
      - the right data if answered first, ``SLVERR`` or ``OKAY`` with the value
        or zero if taken first, zero or the value of the write issued right
        after the reset if taken after it
+
+Transfer trials
+---------------
+
+These trials open ``resets,case=axi`` and can be run alone with
+``+test=resets +case=transfer``. They look at the transfer between the AXI
+front end and the register file when one domain is reset while a
+transaction is still open, which the cycle-by-cycle steps of the table above
+do not reach. There are two kinds.
+
+In the first kind a write or a read of ``CHAN_CFG`` is answered ``OKAY`` and
+the bench holds ``bready`` or ``rready`` low, so the response waits. After 5
+to 25 core cycles a core reset of 32 to 42 cycles is applied with both
+clocks running, and 10 to 50 cycles after its release an AXI reset of 32 to
+42 cycles. The ready is raised 10 to 50 cycles after the AXI reset ends.
+Each length is drawn from the bench's own generator. Three trials of each
+direction take this path, and a fourth skips the core reset, with every
+``CHAN_CFG`` set to a known value first. These core resets are asserted
+1.3 ns after the core falling edge before an ``axi_clk`` rising edge, so an
+``axi_clk`` edge always comes before the next sampling instant.
+
+In the second kind a write of ``CHAN_CFG`` (enable low, 256-QAM, depth codes
+1 to 4), a read of ``CHAN_CFG`` or a read of ``ID`` completes all its
+handshakes at an ``axi_clk`` edge H. At 1.3 ns after the next core falling
+edge, before the next ``axi_clk`` edge, the core reset is asserted and
+``axi_clk`` stops. The reset is released 1.3 ns after core edge 35 counted
+from H, 34.5 core cycles after it asserted, and ``axi_clk`` rises again at
+core edge 36 + d. The restart d (0 to 8, and 40 for a late restart) is the
+number of core edges between the release and the restart edge, and the
+error lines give it. The same three transactions are also run with
+``axi_clk`` running and the reset asserted 1.3 ns after the core falling
+edge before the next ``axi_clk`` rising edge (33.5 core cycles long), which
+makes 33 trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - expected
+   * - write answered and held, then a core reset and an AXI reset
+     - ``bvalid`` kept through the core reset, ``CHAN_CFG`` zero after it;
+       no ``bvalid`` from the AXI reset until the next write; ``CHAN_CFG``
+       still zero after the AXI reset, because the write is not applied
+       again; a next write answered ``OKAY``
+   * - read answered and held, then a core reset and an AXI reset
+     - ``rvalid`` and its data kept through the core reset; no ``rvalid``
+       from the AXI reset until the next read; the next read answered
+       ``OKAY`` with the value of the last write
+   * - write or read held through an AXI reset alone
+     - as above, with every ``CHAN_CFG`` keeping its value
+   * - write taken before the core reset, ``axi_clk`` stopped or running
+     - ``SLVERR``, and ``CHAN_CFG`` zero in the first read after the
+       restart and afterwards
+   * - read of ``CHAN_CFG`` or ``ID`` taken before the core reset,
+       ``axi_clk`` stopped or running
+     - ``SLVERR`` with zero data; the next read of the same register
+       answered ``OKAY`` with its value (zero, or the ``ID`` constant)
+
+The core reset asserts before the ``axi_clk`` edge at which the AXI side
+could raise its request, so the core side cannot have completed the
+transaction, and ``SLVERR`` is the only response that the interface allows
+here. Every trial also checks every ``CHAN_CFG``, and makes an access in the
+first AXI cycle after each reset, or after the restart edge of a stopped
+``axi_clk``: a read of the register under test in a write trial and a write
+of another ``CHAN_CFG`` in a read trial, which must be answered ``OKAY``
+with the right data. No check depends on the cycle in which the AXI ready
+outputs fall at a core reset.
 
 Idle phase
 ----------
@@ -633,6 +709,12 @@ left to the gate-level runs from random starts. The RTL runs of
 ``workload``, ``drain`` and ``resets,case=start`` start from random register
 and memory contents (``+verilator+rand+reset+2``, so their run names carry
 these arguments), the others from zeros.
+
+A write held through an AXI reset alone would leave the same value if it
+were applied a second time, so the trial without a core reset cannot see a
+repeated write. The stopped-clock transfer trials stop ``axi_clk`` only
+during a core reset. An AXI reset with ``core_clk`` stopped is not tried,
+because ``axi_clk`` is divided from ``core_clk`` and would stop as well.
 
 The stopped-clock trials of ``resets,case=ts`` always start ``ts_clk`` again
 in the cycle in which the core reset ends. A restart later than that, which
