@@ -136,8 +136,8 @@ Clocks
        at the two pins
    * - ``ts_clk``
      - west, Metal3, y = 1,617.42 um
-     - 16.0 ns (62.5 MHz)
-     - asynchronous to both
+     - 16.0 ns (62.5 MHz) or longer
+     - asynchronous to both, any phase
 
 In the ``shift`` mode the tester runs all three clocks at 40 ns. The chip
 must deliver ``axi_clk`` with its rising edges on those of ``core_clk`` at
@@ -199,11 +199,11 @@ released inside the block through a synchronizer in its own domain, so the
 chip needs no synchronizer of its own.
 
 Each reset must be held low for at least 32 cycles of ``core_clk``
-(311 ns), which is at least 16 cycles of ``axi_clk`` and 19 of ``ts_clk``.
-The clock of the domain being reset must run for that whole length, and the
-other clocks may run or stop. That length covers the synchronized copies of
-each reset in the other domains and the flush of the TS FIFO on both
-sides. The interface description gives the effect of each reset alone
+(311 ns), which is at least 16 cycles of ``axi_clk``, and 19 of ``ts_clk``
+at 62.5 MHz. The clock of the domain being reset must run for that whole
+length, and the other clocks may run or stop. That length covers the
+synchronized copies of each reset in the other domains and the flush of the
+TS FIFO on both sides. The interface description gives the effect of each reset alone
 (Interface, section Clocks and resets) and states no order among the three,
 so they can be released in any order. While a domain is in reset, the ports
 behind it accept nothing: ``ts_ready`` is low while ``ts_rst_n`` or
@@ -232,9 +232,11 @@ be pulled for 0.833 valid pairs per cycle. The testbench's workload run
 requests in every cycle on every port and gets 1,000 valid pairs per 1,000
 cycles on each (make-signoff-2). An answer with ``smpN_valid`` low carries
 zero samples and consumes nothing. It comes back for a disabled or
-rebuilding channel, and for a live channel whose symbol FIFO is empty, which
-``UNDERRUN`` counts. Each valid answer is the channel's next sample, and the
-four polyphase samples of one symbol come in order.
+rebuilding channel, for a live channel with no QAM symbol ready when one is
+due, and for requests cut by a configuration change. The interface
+description says which of them ``UNDERRUN`` counts (Interface, section
+Sample ports). Each valid answer is the channel's next sample, and the four
+polyphase samples of one symbol come in order.
 
 Port budgets
 ------------

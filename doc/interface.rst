@@ -27,16 +27,16 @@ Clocks and resets
      - ``core_clk`` divided by two outside the block, rising edges aligned
        at the pins
    * - ``ts_clk``
-     - 62.5 MHz (16.0 ns)
+     - at most 62.5 MHz (16.0 ns or longer)
      - ``ts_rst_n``
-     - asynchronous to both
+     - asynchronous to both, any phase
 
 Every reset is active low and is asserted asynchronously. Each is released
 inside the block through a reset synchronizer in its own domain. Each reset
 must be held low for at least 32 cycles of ``core_clk`` (311 ns), which is at
-least 16 cycles of ``axi_clk`` and 19 cycles of ``ts_clk``. That length
-covers the synchronized copies of each reset in the other domains and the
-flush of the TS FIFO on both sides. The clocks of the other domains may run
+least 16 cycles of ``axi_clk``, and 19 cycles of ``ts_clk`` at 62.5 MHz. That
+length covers the synchronized copies of each reset in the other domains and
+the flush of the TS FIFO on both sides. The clocks of the other domains may run
 or stop during a reset, but the clock of the domain being reset must run for
 the whole minimum length.
 
@@ -79,6 +79,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while either
 ``axi_rst_n`` or the core domain is in reset. A quad issues no symbol request
 while its ``rst_n`` is low.
+
+TS ingress needs ``ts_rst_n`` pulsed with ``ts_clk`` running after power-up
+before it takes beats. The core and AXI domains work without it.
 
 TS ingress
 ----------
@@ -182,10 +185,14 @@ order on four valid answers of that channel. An answer with ``smpN_valid`` low
 consumes nothing, and ``smpN_i`` and ``smpN_q`` are then zero. A cycle with
 no request also gives ``smpN_valid`` low and zero samples. A request for a
 disabled or rebuilding channel is answered with ``smpN_valid`` low. A request
-for a live channel whose symbol FIFO is empty is answered with
-``smpN_valid`` low and counted in ``UNDERRUN`` of that channel. A request that
-meets the first cycle of its channel's rebuild is answered invalid and is not
-counted.
+for a live channel that finds no QAM symbol ready when one is due is answered
+with ``smpN_valid`` low and counted in ``UNDERRUN`` of that channel.
+
+When a ``CHAN_CFG`` write that disables a live channel or changes its QAM
+mode or depth is applied at core edge ``W``, requests for that channel
+presented after edge ``W-1`` or later are answered invalid. Of these, only
+the requests presented after ``W-1`` and ``W`` that find no symbol ready when
+one is due are counted in ``UNDERRUN``.
 
 AXI4-Lite
 ---------
@@ -223,10 +230,11 @@ nothing. A write of a reserved depth code is answered ``SLVERR`` and leaves
 the register unchanged. Every other access is answered ``OKAY``.
 
 Each transaction becomes one access of the register file in the core domain.
-When a read and a write reach the register file in the same core cycle, the
-write is applied first and the read returns the new value. A read returns the
-register's value at the core edge at which it is performed, so a counter
-read during traffic is exact for that edge.
+A write is applied at the fourth core edge after the later of its AW and W
+handshakes, and a read samples its register at the fifth core edge after its
+AR handshake. A read whose AR handshake comes at the same edge as the last
+handshake of a write therefore returns the written value, and a counter read
+during traffic is exact for the edge at which it samples.
 
 Registers
 ---------
@@ -278,7 +286,8 @@ Registers
      - ``UNDERRUN[c]``
      - RO
      - 0
-     - [15:0] sample requests of a live channel answered invalid, wrapping
+     - [15:0] sample requests of a live channel that found no QAM symbol
+       ready when one was due, wrapping
 
 ``c`` is the channel, 0 to 15. Unlisted bits read as zero and ignore writes. A
 ``CHAN_CFG`` write with ``axi_wstrb[0]`` low answers ``OKAY`` and changes
@@ -366,7 +375,8 @@ registered inside it.
    * - ``sts_underrun``
      - out
      - 4
-     - one-cycle pulse for each request of a live channel answered invalid
+     - one-cycle pulse for each request of a live channel that found no QAM
+       symbol ready when one was due
    * - ``sts_active``
      - out
      - 1

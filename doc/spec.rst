@@ -95,7 +95,7 @@ symbols). A channel therefore consumes 88 x 128 / 10,380 = 1.085 RS symbols
 per QAM symbol, or 5.82 M RS symbols/s, and a quad 0.226 RS symbols per
 cycle against its capacity of one. The transport payload is 88 x 122 x 7 =
 75,152 bits per frame, 38.81 Mbit/s per channel and 621 Mbit/s for sixteen
-channels, while TS ingress carries 2 Gbit/s (32 bits at 62.5 MHz).
+channels, while TS ingress carries up to 2 Gbit/s (32 bits at 62.5 MHz).
 
 .. include:: spec/coding.rst
 

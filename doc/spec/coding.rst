@@ -532,7 +532,7 @@ for I and for Q separately, where :math:`a_{m-k}` is the entry k symbols old
 - The sum of the ``TAPS`` products is 20 bits signed.
 - The sample is (sum + 1) >> 1 with an arithmetic shift, which rounds half
   up, and is then saturated to -32768 to 32767. With the tables below the
-  largest sample of any symbol sequence is about 14,800 (-6.9 dBFS), which
+  largest sample of any symbol sequence is at most 14,168 (-7.3 dBFS), which
   leaves the combiner headroom, so the saturation never acts.
 
 **Coefficients.** The prototype filter h has 4·TAPS taps and is the
@@ -733,11 +733,12 @@ model's own tables, together with the passband ripple (0.18 dB at 0.18 and
 right from the band edge (-19.3 dB and -15.1 dB). The figures for
 ``TAPS`` = 10 above come from that command.
 
-Note that the fixed arithmetic leaves much headroom. The largest sum of
-coefficient magnitudes of a phase is 3,796 in the 0.18 tables and 1,978 in
-the 0.12 tables, so a worst-case run of symbols reaches at most 1,661 at
-64-QAM and 1,854 at 256-QAM. The output thus stays within 12 bits signed and
-the saturation never acts with these tables.
+Note that the fixed arithmetic leaves headroom. The largest sum of
+coefficient magnitudes of a phase is 3,724 in the 0.18 table and 1,889 in
+the 0.12 table, so a worst-case run of symbols reaches at most 13,034 at
+64-QAM and 14,168 at 256-QAM. The output thus stays within 15 bits signed.
+Of the other values of ``TAPS``, 14 gives the largest sample, 14,835
+(-6.9 dBFS).
 
 **History at a fresh start.** The history holds zeros and the first sample
 sent is phase 0 of the first QAM symbol. The first samples therefore come

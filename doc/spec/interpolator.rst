@@ -317,9 +317,9 @@ when bits 20 to 16 are not all equal.
    * - sample
      - 16
 
-Note that the saturation cannot act with the tables of the coding chapter,
-whose largest sum over any symbol sequence is about 29,600. It guards the
-output against a table with a larger gain, but no test of the design can
+Note that the saturation cannot act with the tables of the Coding chapter
+at any ``TAPS`` from 10 to 14, as its section Interpolator shows. It guards
+the output against a table with a larger gain, but no test of the design can
 reach it.
 
 **A whole sample.** A 256-QAM channel at phase 1 with ``TAPS`` = 12 uses the

@@ -279,11 +279,13 @@ For example, let every channel be disabled with ``cfg_enable`` changing after
 edge D. The capture register falls at edge D+1, ``live`` falls at D+2 and the
 last symbol request leaves the pin at D+2. The gate enable stays high through
 edge D+9 and falls at D+10, so the gated clock gives its last edge at D+10.
-A sample request presented after edge D+1 or later is answered invalid, and
-earlier requests are answered as usual. When a channel is enabled after such
-an idle, the capture register sees it at the next edge, the gate enable rises
-at the edge after that, and the rebuild pulse of the same edge reaches the
-interleaver at the first gated edge.
+Because the sample pipeline checks ``live`` again on the way out (chapter
+Interpolator unit, section Sample pipeline), a sample request presented after
+edge D-1 or later is answered invalid, and earlier requests are answered as
+usual. When a channel is enabled after such an idle, the capture register
+sees it at the next edge, the gate enable rises at the edge after that, and
+the rebuild pulse of the same edge reaches the interleaver at the first gated
+edge.
 
 Rebuild sequencing
 ------------------

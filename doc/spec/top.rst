@@ -331,6 +331,8 @@ response. The AXI side takes the response, drops its request and raises
 falls, and the AXI side starts no new request while the acknowledge is still
 high.
 
+The request rises at the first ``axi_clk`` edge after the last handshake.
+
 .. list-table::
    :header-rows: 1
 
