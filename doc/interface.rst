@@ -58,16 +58,22 @@ What a reset of one domain alone does:
        the access in the last two core cycles before the reset. Either way a
        write has no lasting effect, because the reset clears every register
        it could have written, and a read returns the register's value or its
-       reset value. A write whose address or data had not yet arrived when the
-       core reset asserted is carried out after the reset ends. A packet cut
-       by the reset is dropped without being counted.
+       reset value. The same holds when ``axi_clk`` stops during the core
+       reset, whenever it restarts. The transaction is then answered
+       ``SLVERR`` (a read with zero data) at the second ``axi_clk`` edge after
+       the restart. A write whose address or data
+       had not yet arrived when the core reset asserted is carried out after
+       the reset ends. A packet cut by the reset is dropped without being
+       counted.
    * - ``axi_rst_n``
      - Clears the AXI front end. Register contents and traffic are untouched.
        ``axi_bvalid`` and ``axi_rvalid`` are low while it is asserted, and a
-       transaction it interrupts gets no response.
-       A write that reached the core side before the reset is either applied
-       whole or not at all; no other register changes. The core side ignores
-       the transfer interface while its copy of the AXI reset is asserted.
+       transaction it interrupts gets no response. The AXI side raises no
+       new request once the reset asserts, so a write that was answered
+       before it is never applied again. A write that reached the core side
+       before the reset is either applied whole or not at all, and no other
+       register changes. The core side ignores the transfer interface while
+       its copy of the AXI reset is asserted.
    * - ``ts_rst_n``
      - Clears TS ingress and the TS side of the FIFO. The core side empties
        the FIFO and drops the partial packet of the packet writer, which is

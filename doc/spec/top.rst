@@ -357,17 +357,35 @@ a write and a read that reach the core side in the same cycle give the read
 the new value. A write needs at least three AXI cycles and a read four, from
 the handshake of the address to ``bvalid`` or ``rvalid``.
 
-Every flop of the transfer, on both sides, is reset by a transfer reset that
-is asserted and released on its own clock, which two ``sync_bit`` stages
-derive from the domain's synchronized reset. Each side keeps a registered copy of the other
-side's transfer reset and holds its half of the handshake idle while the copy
-is asserted. When the AXI side sees the core side in reset while its request
-is up and unanswered, it finishes the transaction with ``SLVERR`` (and zero
-read data) and returns to idle, so the core side finds no request when it
-leaves reset. A write whose address or data is still missing at that moment is
-not started until the core side is out of reset, and then it is an ordinary
-write. The ready outputs and ``bvalid`` and ``rvalid`` are the only AXI flops
-with an asynchronous clear, because they must drop at once with a reset.
+Every flop that the other side reads is reset by a transfer reset that is
+asserted and released on its own clock, which two ``sync_bit`` stages derive
+from the domain's synchronized reset. The core side keeps a registered copy of
+the AXI side's transfer reset and holds its half of the handshake idle while
+the copy is asserted. It also takes a request only after it has seen the
+request low since that copy and its own transfer reset were last released,
+because a request that is already up then was raised before the AXI side saw
+the reset.
+
+The AXI side raises a request only while three flags are up. ``front_up``
+clears at once with the AXI reset, which stops new requests in the two edges
+before the AXI transfer reset acts. ``core_up`` clears at once with the core
+reset, also while ``axi_clk`` is stopped, and is set again on ``axi_clk``
+once the core transfer reset has ended. ``core_live`` is its registered copy.
+When ``core_live`` is low, a transaction whose handshakes are complete and
+that has no response yet is finished with ``SLVERR`` (and zero read data),
+and its request falls, so the core side never takes it after the reset. A
+write whose address or data is still missing at that moment is not started
+until the core side is out of reset, and then it is an ordinary write. The
+AXI side's own handshake runs on ``write_pending`` and ``read_pending``,
+copies of ``bvalid`` and ``rvalid`` without their asynchronous clear.
+
+The ready outputs, ``bvalid``, ``rvalid``, ``front_up`` and ``core_up`` are
+the only AXI flops with an asynchronous clear, because they must drop at once
+with a reset. A ready that drops inside the setup window of an edge at which
+the master presents a transfer is seen as taken or not taken. Only the full
+flag depends on it, one flop for each channel, and the address and data
+registers load whenever their full flag is clear, so the transfer is taken
+whole or not at all.
 
 Registers
 ---------
@@ -613,12 +631,13 @@ That covers every synchronizer and handshake with a wide margin. With
      - time from assertion
      - least length
    * - ``core_rst_n``
-     - The AXI side must see the core side in reset and drop its request
-       before the core transfer reset ends. The core transfer reset rises at
-       the second core edge, the AXI copy at the next AXI edge and the
-       request falls at the AXI edge after, which is at most 6 ``T_c``
-       (58 ns). The core transfer reset ends 4 ``T_c`` after the pin.
-     - 6 ``T_c``
+     - The AXI side's ``core_up`` clears at once. ``core_live`` follows at
+       the next AXI edge and the request falls at the AXI edge after, at most
+       4 ``T_c`` (39 ns) from the pin. The core side takes no request that
+       was up when its transfer reset ended, so a request still up then, with
+       ``axi_clk`` stopped, does no harm. The core transfer reset asserts at
+       the second core edge and needs one edge of its own.
+     - 4 ``T_c``
      - 2 ``T_c``
    * - ``core_rst_n``
      - The core reset clears ``flush_request`` and the ingress' request
@@ -640,9 +659,11 @@ That covers every synchronizer and handshake with a wide margin. With
 
 The longest need is 2 ``T_c``, so 32 cycles leave sixteen times that. The clock
 of the domain being reset must run for the whole length, because the
-transfer resets work on the clock. The other domains' clocks may stop: the
-flush handshake waits for them, and an AXI side that did not see a core reset
-simply sees its transaction answered late.
+transfer resets work on the clock. The other domains' clocks may stop. The
+flush handshake waits for them, and ``core_up`` clears without a clock, so an
+AXI transaction left unanswered by a core reset during which ``axi_clk``
+stopped is answered ``SLVERR`` at the second ``axi_clk`` edge after the
+restart.
 
 .. list-table::
    :header-rows: 1
@@ -651,12 +672,13 @@ simply sees its transaction answered late.
      - behaviour
    * - ``core_rst_n``
      - ``ts_ready`` and the AXI readies drop at once. An unanswered AXI
-       transaction is answered ``SLVERR`` within 6 ``T_c``. A read that the
+       transaction is answered ``SLVERR`` within 4 ``T_c``. A read that the
        core side completes within two cycles of the assertion returns the
        reset value with ``OKAY``. After the reset the FIFO is flushed and the
        ingress skips to the next ``ts_sop``.
    * - ``axi_rst_n``
-     - The AXI side is idle after the reset. A write that the core side had
+     - The AXI side is idle after the reset and hands the core side no
+       request once the reset asserts. A write that the core side had
        captured is applied whole. Registers and traffic are untouched.
    * - ``ts_rst_n``
      - The core side reads the entries written before the reset until it sees

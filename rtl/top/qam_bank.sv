@@ -325,6 +325,7 @@ module qam_bank (
   axi_front_end u_axi (
     .axi_clk             (axi_clk),
     .axi_rst_n           (axi_rst_sync_n),
+    .core_rst_n          (core_rst_sync_n),
     .port_rst_n          (axi_port_rst_n),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),

@@ -2,9 +2,10 @@
 // write is captured and applied in the next cycle. A read is captured,
 // decoded, sampled one edge after a write captured with it is applied, and
 // returned one cycle later. The transfer flops are reset by transfer_rst_n,
-// which is asserted and released on core_clk, and stay idle while the copy of
-// the AXI side's transfer reset is asserted. They and the read path run on
-// the ungated clock, while CHAN_CFG and MALFORMED sit behind clock gates that
+// which is asserted and released on core_clk, stay idle while the copy of the
+// AXI side's transfer reset is asserted, and take a request only once they
+// have seen it low after either reset. They and the read path run on the
+// ungated clock, while CHAN_CFG and MALFORMED sit behind clock gates that
 // open only when they change.
 module register_file (
   input  logic                   core_clk,
@@ -62,6 +63,25 @@ module register_file (
 
   assign link_up = transfer_rst_n & axi_up;
 
+  // A request that is already up when the core side comes out of reset was
+  // raised before the AXI side could see that reset, and its transaction is
+  // answered SLVERR there, so a request counts only once it has been low
+  logic write_armed;
+  logic read_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (!transfer_rst_n) begin
+      write_armed <= 1'b0;
+      read_armed  <= 1'b0;
+    end else if (!link_up) begin
+      write_armed <= 1'b0;
+      read_armed  <= 1'b0;
+    end else begin
+      write_armed <= write_armed | ~write_request;
+      read_armed  <= read_armed | ~read_request;
+    end
+  end
+
   // write capture
   logic        write_busy;
   logic [1:0]  write_result;
@@ -86,7 +106,7 @@ module register_file (
       write_response <= write_result;
     end else if (write_ack) begin
       write_ack <= write_request;
-    end else if (write_request) begin
+    end else if (write_request && write_armed) begin
       write_busy         <= 1'b1;
       write_address_core <= write_address;
       write_data_core    <= write_data;
@@ -209,7 +229,7 @@ module register_file (
       read_sampled  <= 1'b0;
       read_ack      <= 1'b0;
     end else begin
-      read_captured <= read_request & ~read_busy;
+      read_captured <= read_request & read_armed & ~read_busy;
       read_decoded  <= read_captured;
       read_sampled  <= read_decoded;
       if (read_sampled) begin
@@ -217,7 +237,7 @@ module register_file (
       end else if (read_ack) begin
         read_ack <= read_request;
       end
-      if (read_request && !read_busy) begin
+      if (read_request && read_armed && !read_busy) begin
         read_address_core <= read_address;
       end
     end

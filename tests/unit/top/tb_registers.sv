@@ -93,6 +93,7 @@ module tb_registers;
   axi_front_end u_axi (
     .axi_clk             (axi_clk),
     .axi_rst_n           (axi_rst_sync_n),
+    .core_rst_n          (core_rst_sync_n),
     .port_rst_n          (axi_rst_sync_n & core_rst_sync_n),
     .axi_awvalid         (awvalid),
     .axi_awready         (awready),
