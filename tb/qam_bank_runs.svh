@@ -1297,18 +1297,21 @@
     check_all_cfg($sformatf("%s: CHAN_CFG after the trial", trial));
   endtask
 
-  // Response of a stopped-clock trial, taken at once with its ready high
+  // Response of a stopped-clock trial, taken at once with its ready high.
+  // The core edge that launched it is the one before the probe that sees it.
   task automatic watch_response(bit write, output bit answered, output logic [1:0] response,
-                                output logic [31:0] data);
+                                output logic [31:0] data, output longint launch_edge);
     answered = 1'b0;
     response = 2'b00;
     data = 32'd0;
+    launch_edge = -1;
     for (int k = 0; k < 80 && !answered; k++) begin
       @(posedge axi_probe);
       if (write ? axi_bvalid : axi_rvalid) begin
         answered = 1'b1;
         response = write ? axi_bresp : axi_rresp;
         data = axi_rdata;
+        launch_edge = core_edges - 1;
       end
     end
   endtask
@@ -1335,6 +1338,9 @@
     bit          first_completed;
     bit          next_completed;
     longint      taken_edge;
+    longint      launch_edge;
+    longint      reset_edge;
+    longint      restart_edge;
     int          other;
 
     other = (target + 7) % CHANNELS;
@@ -1377,7 +1383,7 @@
     taken_edge = core_edges;
 
     fork
-      watch_response(kind == TRANSFER_WRITE, answered, response, data);
+      watch_response(kind == TRANSFER_WRITE, answered, response, data, launch_edge);
       begin
 
         // Core reset half a core cycle after H with axi_clk stopped, or
@@ -1393,8 +1399,10 @@
         #(1.3);
         core_rst_n = 1'b0;
         core_reset_bookkeeping();
+        reset_edge = core_edges;
+        restart_edge = taken_edge + RELEASE_EDGE + 1 + restart;
         if (restart != RESTART_NONE) begin
-          axi_restart_edge = taken_edge + RELEASE_EDGE + 1 + restart;
+          axi_restart_edge = restart_edge;
           axi_stopped = 1'b1;
         end
         while (core_edges < taken_edge + RELEASE_EDGE) @(posedge core_clk);
@@ -1420,6 +1428,16 @@
     end else if (kind != TRANSFER_WRITE && (response != RESP_SLVERR || data != 32'd0)) begin
       fail($sformatf("%s: answered %s with %h, expected SLVERR with zero data", trial, response_name(response),
                      data));
+    end
+
+    // SLVERR at the second edge of the restarted axi_clk, or within four core
+    // cycles of the reset with axi_clk running
+    if (answered && restart != RESTART_NONE && launch_edge != restart_edge + 2) begin
+      fail($sformatf("%s: answered at core edge %0d counted from the restart edge, expected 2 (the second axi_clk edge)",
+                     trial, launch_edge - restart_edge));
+    end else if (answered && restart == RESTART_NONE && launch_edge > reset_edge + 4) begin
+      fail($sformatf("%s: answered at core edge %0d after the reset asserted, expected at most 4", trial,
+                     launch_edge - reset_edge));
     end
     if (!first_completed || first_response != RESP_OKAY) begin
       fail($sformatf("%s: first access after the reset answered %s (completed %0d)", trial,
