@@ -368,6 +368,10 @@ makes 33 trials.
        ``axi_clk`` stopped or running
      - ``SLVERR`` with zero data; the next read of the same register
        answered ``OKAY`` with its value (zero, or the ``ID`` constant)
+   * - either of the two above
+     - the response launched by the second edge of the restarted
+       ``axi_clk`` (the restart edge being the first), or within four core
+       cycles of the reset with ``axi_clk`` running
 
 The core reset asserts before the ``axi_clk`` edge at which the AXI side
 could raise its request, so the core side cannot have completed the
@@ -514,7 +518,9 @@ description.
    * - the ``OKAY`` window after a core reset
      - any transaction taken before the reset and answered after it may be
        ``OKAY`` or ``SLVERR``, because the bench cannot see when the core side
-       completed it
+       completed it, except in the transfer trials, where the reset asserts
+       before the AXI side can raise its request and only ``SLVERR`` is
+       accepted
    * - responses during an AXI reset
      - ``bvalid`` and ``rvalid`` are low, as AXI requires, and an interrupted
        transaction gets no response
@@ -530,7 +536,7 @@ description.
 Results
 -------
 
-The figures below are from the sign-off run bench-m (``signoff run --only
+The figures below are from a sign-off run of the bench (``signoff run --only
 lock,design,bench``) on the present RTL, where the bench passes every run.
 
 .. list-table::
@@ -552,7 +558,7 @@ lock,design,bench``) on the present RTL, where the bench passes every run.
      - 12,039
      - pass
    * - ``depth_change``
-     - 9,163
+     - 9,165
      - pass
    * - ``drain``
      - 21,268
@@ -561,22 +567,23 @@ lock,design,bench``) on the present RTL, where the bench passes every run.
      - 5,359
      - pass
    * - ``frame``
-     - 49,635
+     - 49,637
      - pass, 40,000 samples of channel 0
    * - ``resets,case=traffic``
-     - 10,055
+     - 10,057
      - pass
    * - ``resets,case=axi``
-     - 14,391
-     - pass
+     - 26,827
+     - pass, the 8 held-response and 33 stopped-clock transfer trials in its
+       first 12,341 cycles
    * - ``resets,case=ts``
-     - 31,967
+     - 31,593
      - pass, all eight packets cut after their last beat were kept
    * - ``resets,case=start``
      - 15,154
      - pass
 
-All twelve runs simulate in about 6 s (204,000 core cycles) in that run.
+All twelve runs simulate in about 6.6 s (216,000 core cycles) in that run.
 ``resets,case=ts`` also passes with ``+period_ns`` at 10.5, 11.111 and
 12.5 ns. The other runs were last run at 11.111 ns before the counter
 checks were added.
@@ -601,7 +608,11 @@ To see the bench fail, we ran it on copies of the RTL with one edit each.
    * - last sample stage not qualified by ``live`` (R2)
      - none
    * - write answered ``OKAY`` in place of ``SLVERR`` after a core reset
-     - none
+     - ``resets,case=axi``
+   * - AXI side raising a request in the two edges before its transfer reset
+       acts, and on its copy of the core reset held while ``axi_clk`` is
+       stopped
+     - ``resets,case=axi``
 
 The feed edit first passed as well, because the channel simply went silent
 after its rebuild and no wrong sample was seen. The sample count rule of the
@@ -609,9 +620,16 @@ combiner section was added for it. The three edits for R2 and the feed gate
 are each covered by another safeguard of the design: the feed halts and
 rewinds a disabled or rebuilding channel, the quad discards its symbols and
 restores its credits, and the rebuild keeps the channel invalid for 1,024
-cycles, so at the pins the streams stay right. The ``OKAY`` edit is allowed
-by the interface whenever the core side completed the access in the two
-cycles before the reset, and the bench cannot see that moment.
+cycles, so at the pins the streams stay right. The ``OKAY`` edit passed
+until the transfer trials were added, because the interface allows ``OKAY``
+when the core side completed the access in the two cycles before the reset,
+and the bench cannot see that moment. The stopped-clock trials assert the
+reset before the AXI side can raise its request, where only ``SLVERR`` is
+allowed, and all eleven write trials fail on it. The last edit gave 56
+errors: each held write that a core reset had cleared came back after the
+AXI reset, the write at restart 3 was answered ``SLVERR`` and applied, and
+from restart 4 on the write was answered ``OKAY`` and applied and both
+reads ``OKAY``, all later than the second ``axi_clk`` edge.
 
 Mutants
 -------
