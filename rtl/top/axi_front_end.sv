@@ -9,7 +9,6 @@ module axi_front_end (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        core_rst_n,
-  input  logic        port_rst_n,
   input  logic        axi_awvalid,
   output logic        axi_awready,
   input  logic [11:0] axi_awaddr,
@@ -27,7 +26,7 @@ module axi_front_end (
   input  logic        axi_rready,
   output logic [31:0] axi_rdata,
   output logic [1:0]  axi_rresp,
-  output logic        transfer_rst_n,
+  output logic        front_linked,
   output logic        write_request,
   output logic [9:0]  write_address,
   output logic [4:0]  write_data,
@@ -35,6 +34,7 @@ module axi_front_end (
   output logic        read_request,
   output logic [9:0]  read_address,
   input  logic        core_transfer_rst_n,
+  input  logic        core_axi_up,
   input  logic        write_ack,
   input  logic [1:0]  write_response,
   input  logic        read_ack,
@@ -45,6 +45,8 @@ module axi_front_end (
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   // transfer reset
+  logic transfer_rst_n;
+
   sync_bit u_transfer_reset (
     .clk      (axi_clk),
     .rst_n    (1'b1),
@@ -90,7 +92,24 @@ module axi_front_end (
     end
   end
 
-  assign link_up = transfer_rst_n & front_up & core_up & core_live;
+  // link handshake
+  // After its own reset this side waits until the core side shows it down
+  // once (echo low) and then up again, so that nothing is taken while
+  // core_clk is stopped and the core side may still hold a transfer of the
+  // old session. echo resets high, so only a real sample sets front_linked.
+  logic echo;
+
+  always_ff @(posedge axi_clk) begin
+    if (!transfer_rst_n) begin
+      echo         <= 1'b1;
+      front_linked <= 1'b0;
+    end else begin
+      echo         <= core_axi_up;
+      front_linked <= front_linked | ~echo;
+    end
+  end
+
+  assign link_up = transfer_rst_n & front_up & core_up & core_live & front_linked & echo;
 
   // write channel
   // write_pending is bvalid without its asynchronous clear, so the handshake
@@ -169,11 +188,13 @@ module axi_front_end (
     end
   end
 
-  // The readies drop at once with either reset, possibly inside the setup
-  // window of an edge. So only the full flags depend on them, one flop each,
-  // and the address and data registers load whenever they are empty.
-  always_ff @(posedge axi_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  // The readies drop at once with the AXI reset, when the master is idle. A
+  // core reset reaches them through link_up at the next edge instead, so the
+  // master and this side always see the same handshake. The address and
+  // data registers load whenever they are empty, so only the full flags
+  // depend on the readies.
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       axi_awready <= 1'b0;
       axi_wready  <= 1'b0;
     end else begin
@@ -243,8 +264,8 @@ module axi_front_end (
     end
   end
 
-  always_ff @(posedge axi_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       axi_arready <= 1'b0;
     end else begin
       axi_arready <= ~read_full_next & link_up;

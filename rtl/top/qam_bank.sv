@@ -64,7 +64,6 @@ module qam_bank (
   logic axi_rst_sync_n;
   logic ts_rst_sync_n;
   logic ts_link_rst_n;
-  logic axi_port_rst_n;
 
   reset_sync u_core_reset (
     .clk         (core_clk),
@@ -87,9 +86,8 @@ module qam_bank (
     .sync_rst_n  (ts_rst_sync_n)
   );
 
-  // The ready outputs also clear at once with the core reset
+  // ts_ready also clears at once with the core reset
   assign ts_link_rst_n = ts_rst_sync_n & core_rst_sync_n;
-  assign axi_port_rst_n = axi_rst_sync_n & core_rst_sync_n;
 
   // configuration and status
   logic [15:0]      channel_enable;
@@ -307,7 +305,8 @@ module qam_bank (
   end
 
   // registers
-  logic              axi_transfer_rst_n;
+  logic              axi_linked;
+  logic              core_axi_up;
   logic              core_transfer_rst_n;
   logic              write_request;
   logic [9:0]        write_address;
@@ -326,7 +325,6 @@ module qam_bank (
     .axi_clk             (axi_clk),
     .axi_rst_n           (axi_rst_sync_n),
     .core_rst_n          (core_rst_sync_n),
-    .port_rst_n          (axi_port_rst_n),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),
@@ -344,7 +342,7 @@ module qam_bank (
     .axi_rready          (axi_rready),
     .axi_rdata           (axi_rdata),
     .axi_rresp           (axi_rresp),
-    .transfer_rst_n      (axi_transfer_rst_n),
+    .front_linked        (axi_linked),
     .write_request       (write_request),
     .write_address       (write_address),
     .write_data          (write_data),
@@ -352,6 +350,7 @@ module qam_bank (
     .read_request        (read_access),
     .read_address        (read_access_address),
     .core_transfer_rst_n (core_transfer_rst_n),
+    .core_axi_up         (core_axi_up),
     .write_ack           (write_ack),
     .write_response      (write_response),
     .read_ack            (read_ack),
@@ -364,7 +363,8 @@ module qam_bank (
     .core_rst_n          (core_rst_sync_n),
     .test_mode           (test_mode),
     .transfer_rst_n      (core_transfer_rst_n),
-    .axi_transfer_rst_n  (axi_transfer_rst_n),
+    .axi_linked          (axi_linked),
+    .axi_up              (core_axi_up),
     .write_request       (write_request),
     .write_address       (write_address),
     .write_data          (write_data),

@@ -12,7 +12,8 @@ module register_file (
   input  logic                   core_rst_n,
   input  logic                   test_mode,
   output logic                   transfer_rst_n,
-  input  logic                   axi_transfer_rst_n,
+  input  logic                   axi_linked,
+  output logic                   axi_up,
   input  logic                   write_request,
   input  logic [9:0]             write_address,
   input  logic [4:0]             write_data,
@@ -49,15 +50,14 @@ module register_file (
     .sync_out (transfer_rst_n)
   );
 
-  // copy of the AXI side's reset
-  logic axi_up;
+  // copy of the AXI side's link
   logic link_up;
 
   always_ff @(posedge core_clk) begin
     if (!transfer_rst_n) begin
       axi_up <= 1'b0;
     end else begin
-      axi_up <= axi_transfer_rst_n;
+      axi_up <= axi_linked;
     end
   end
 

@@ -61,7 +61,8 @@ module tb_registers;
   // design
   logic core_rst_sync_n;
   logic axi_rst_sync_n;
-  logic axi_transfer_rst_n;
+  logic axi_linked;
+  logic core_axi_up;
   logic core_transfer_rst_n;
   logic write_request;
   logic [9:0] write_address;
@@ -94,7 +95,6 @@ module tb_registers;
     .axi_clk             (axi_clk),
     .axi_rst_n           (axi_rst_sync_n),
     .core_rst_n          (core_rst_sync_n),
-    .port_rst_n          (axi_rst_sync_n & core_rst_sync_n),
     .axi_awvalid         (awvalid),
     .axi_awready         (awready),
     .axi_awaddr          (awaddr),
@@ -112,7 +112,7 @@ module tb_registers;
     .axi_rready          (rready),
     .axi_rdata           (rdata),
     .axi_rresp           (rresp),
-    .transfer_rst_n      (axi_transfer_rst_n),
+    .front_linked        (axi_linked),
     .write_request       (write_request),
     .write_address       (write_address),
     .write_data          (write_data),
@@ -120,6 +120,7 @@ module tb_registers;
     .read_request        (read_request),
     .read_address        (read_address),
     .core_transfer_rst_n (core_transfer_rst_n),
+    .core_axi_up         (core_axi_up),
     .write_ack           (write_ack),
     .write_response      (write_response),
     .read_ack            (read_ack),
@@ -132,7 +133,8 @@ module tb_registers;
     .core_rst_n          (core_rst_sync_n),
     .test_mode           (1'b0),
     .transfer_rst_n      (core_transfer_rst_n),
-    .axi_transfer_rst_n  (axi_transfer_rst_n),
+    .axi_linked          (axi_linked),
+    .axi_up              (core_axi_up),
     .write_request       (write_request),
     .write_address       (write_address),
     .write_data          (write_data),
