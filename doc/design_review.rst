@@ -346,3 +346,99 @@ it found.
      - The verification chapter and the open items say so, and keep the
        argument for that survivor.
      - sign-off check ``mutants``
+
+AXI-to-core transfer after release 1.1
+--------------------------------------
+
+Three faults of the transfer were found after release 1.1, where a reset of
+one domain left the handshake acting on a flag that the reset had already
+changed on one side only. The change that mends them (specification, Top
+level, section AXI-to-core transfer) was reviewed like the plan. Its review
+worked each reset alone and both together at every half core cycle of a
+write and of a read, ``axi_clk`` stopped through a core reset and restarted
+at each core edge of the first cycles after the release, ``core_clk``
+stopped through an AXI reset, and random start states, in a simulation of
+the AXI front end and the register file. It found rows T4 to T7 in the
+first version of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A write to ``CHAN_CFG`` is answered and ``bready`` held low. A core
+       reset clears the register, then an AXI reset drops ``bvalid`` at
+       once while the full flags wait two edges for the transfer reset. In
+       between the held write is started again, so the channel comes back
+       enabled.
+     - serious
+     - ``front_up`` stops new requests from the first edge after the AXI
+       reset, and the handshake runs on copies of ``bvalid`` and ``rvalid``
+       without the asynchronous clear.
+     - bench run ``resets`` case ``axi``, transfer trials with a held
+       response
+   * - T2
+     - A reset falls inside the setup window of the edge at which the
+       master presents AW or W. The address, data and full flags all load
+       on the handshake, so a mixed address is captured and carried out
+       after a core reset.
+     - serious
+     - The address and data registers load whenever their full flag is
+       clear, so only the full flags depend on the readies, and the readies
+       no longer fall between edges at a core reset (row T6).
+     - by reading; a simulation without delays cannot show it
+   * - T3
+     - ``axi_clk`` stops through a core reset. The AXI side's copy of the
+       core reset, sampled only on ``axi_clk``, still shows the core side
+       up at the restart, so a request rises, the core side takes it and
+       the AXI side answers ``SLVERR`` for a write that was applied.
+     - serious
+     - ``core_up`` clears at once with the core reset. A complete,
+       unanswered transaction that finds its registered copy low is
+       answered ``SLVERR``. The core side takes a request only after it has
+       seen it low since its reset.
+     - bench run ``resets`` case ``axi``, stopped-clock transfer trials
+   * - T4
+     - ``core_clk`` stops during an AXI reset and stays stopped after it.
+       The AXI side takes a new write on its stale copy of the core side,
+       and the core side, which cleared its armed flag during the reset,
+       finds the request already up, so the channel hangs.
+     - serious
+     - The link handshake: after its reset the AXI side takes nothing until
+       the core side has shown it down and up again through ``axi_up``.
+     - bench run ``resets`` case ``axi``, stopped ``core_clk`` trials
+   * - T5
+     - As T4, but the core side holds a captured write or a read in its
+       pipeline when its clock stops. The next transaction gets the old
+       one's answer.
+     - serious
+     - The link handshake of row T4 lets the core side finish the old
+       transfer before a new one starts.
+     - bench run ``resets`` case ``axi``, stopped ``core_clk`` trials
+   * - T6
+     - The readies fell at once with a core reset. The fall reaches the
+       master several nanoseconds later, so in that part of every AXI cycle
+       the master sees a handshake that the block refused, and the write
+       channel hangs or applies the next write's data to the old address.
+     - moderate
+     - The readies fall at the first ``axi_clk`` edge after a core reset,
+       through the link, and a transfer taken at that edge is answered as
+       one taken before the reset. The interface says so.
+     - bench run ``resets`` case ``axi`` (the outcome at that edge); the
+       late fall itself by reading
+   * - T7
+     - ``front_up`` and ``core_up`` take an asynchronous clear that is not
+       a port's, against the plan's rule that every change on the transfer
+       paths is timed. Their clear reaches the requests and the readies
+       untimed.
+     - low
+     - Kept, because both must act at the next ``axi_clk`` edge after a
+       stopped clock. The requests they feed are sampled by the core side a
+       core period later at the earliest. The specification states the
+       exception.
+     - none (the clear arcs are not timed)

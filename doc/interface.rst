@@ -60,7 +60,7 @@ What a reset of one domain alone does:
        it could have written, and a read returns the register's value or its
        reset value. The same holds when ``axi_clk`` stops during the core
        reset, whenever it restarts. The transaction is then answered
-       ``SLVERR`` (a read with zero data) at the second ``axi_clk`` edge after
+       ``SLVERR`` (a read with zero data) by the second ``axi_clk`` edge after
        the restart. A write whose address or data
        had not yet arrived when the core reset asserted is carried out after
        the reset ends. A packet cut by the reset is dropped without being
@@ -69,8 +69,10 @@ What a reset of one domain alone does:
      - Clears the AXI front end. Register contents and traffic are untouched.
        ``axi_bvalid`` and ``axi_rvalid`` are low while it is asserted, and a
        transaction it interrupts gets no response. The AXI side raises no
-       new request once the reset asserts, so a write that was answered
-       before it is never applied again. A write that reached the core side
+       new request from the first ``axi_clk`` edge after the reset asserts,
+       so a write that was answered before it is never applied again. After
+       the reset it takes no transaction until ``core_clk`` has run, so that
+       the core side has seen the reset. A write that reached the core side
        before the reset is either applied whole or not at all, and no other
        register changes. The core side ignores the transfer interface while
        its copy of the AXI reset is asserted.
@@ -82,8 +84,14 @@ What a reset of one domain alone does:
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ts_ready`` is low while either ``ts_rst_n`` or the core domain is in reset.
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while either
-``axi_rst_n`` or the core domain is in reset. A quad issues no symbol request
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
+``axi_rst_n`` is asserted, and from the first ``axi_clk`` edge after
+``core_rst_n`` asserts (the second when the assertion coincides with an edge)
+until the core domain is out of reset. A transfer taken at that edge belongs
+to the AXI domain, which is not in reset, and is answered as one taken
+before the core reset. The readies do not fall between edges at a core
+reset, because the master would see the fall late and could take a
+handshake that the block refused. A quad issues no symbol request
 while its ``rst_n`` is low.
 
 TS ingress needs ``ts_rst_n`` pulsed with ``ts_clk`` running after power-up

@@ -359,33 +359,53 @@ the handshake of the address to ``bvalid`` or ``rvalid``.
 
 Every flop that the other side reads is reset by a transfer reset that is
 asserted and released on its own clock, which two ``sync_bit`` stages derive
-from the domain's synchronized reset. The core side keeps a registered copy of
-the AXI side's transfer reset and holds its half of the handshake idle while
-the copy is asserted. It also takes a request only after it has seen the
-request low since that copy and its own transfer reset were last released,
+from the domain's synchronized reset.
+
+The two sides hold a link that each reset takes down. After its transfer
+reset the AXI side clears ``front_linked``, which the core side copies into
+its ``axi_up``, and the AXI side registers ``axi_up`` back as ``echo``.
+``front_linked`` is set again only once ``echo`` has been seen low, and the
+link is up when ``echo`` is high again. So after an AXI reset nothing is
+taken until the core side has seen the reset, and a write or read that the
+core side captured before its clock stopped is finished there before the
+next one can start. ``echo`` resets high, so only a real sample sets
+``front_linked``. The core side holds its half of the handshake idle while
+``axi_up`` is low. It also takes a request only after it has seen the
+request low since ``axi_up`` and its own transfer reset were last released,
 because a request that is already up then was raised before the AXI side saw
 the reset.
 
-The AXI side raises a request only while three flags are up. ``front_up``
-clears at once with the AXI reset, which stops new requests in the two edges
-before the AXI transfer reset acts. ``core_up`` clears at once with the core
-reset, also while ``axi_clk`` is stopped, and is set again on ``axi_clk``
-once the core transfer reset has ended. ``core_live`` is its registered copy.
-When ``core_live`` is low, a transaction whose handshakes are complete and
-that has no response yet is finished with ``SLVERR`` (and zero read data),
-and its request falls, so the core side never takes it after the reset. A
-write whose address or data is still missing at that moment is not started
-until the core side is out of reset, and then it is an ordinary write. The
-AXI side's own handshake runs on ``write_pending`` and ``read_pending``,
-copies of ``bvalid`` and ``rvalid`` without their asynchronous clear.
+The AXI side raises a request only while the link is up and three more flags
+are up. ``front_up`` clears at once with the AXI reset, which stops new
+requests from the first ``axi_clk`` edge after it, before the AXI transfer
+reset acts. ``core_up`` clears at once with the core reset, also while
+``axi_clk`` is stopped, and is set again on ``axi_clk`` once the core
+transfer reset has ended. ``core_live`` is its registered copy. When
+``core_live`` is low, a transaction whose handshakes are complete and that
+has no response yet is finished with ``SLVERR`` (and zero read data), and its
+request falls, so the core side never takes it after the reset. A write whose
+address or data is still missing at that moment is not started until the
+core side is out of reset, and then it is an ordinary write. The AXI side's
+own handshake runs on ``write_pending`` and ``read_pending``, copies of
+``bvalid`` and ``rvalid`` without their asynchronous clear.
+
+The ready outputs are cleared at once by the AXI reset only, when the master
+is idle. A core reset reaches them through the link at the first ``axi_clk``
+edge after it (the second when it coincides with an edge), so the master and
+the AXI side always see the same handshake, and a transfer taken at that
+edge is answered as one taken before the reset. Had they fallen at once, the
+fall would reach the master several nanoseconds later, and the master could
+see a handshake that the AXI side had refused. The address and data registers
+load whenever their full flag is clear, so only the full flags depend on the
+readies.
 
 The ready outputs, ``bvalid``, ``rvalid``, ``front_up`` and ``core_up`` are
-the only AXI flops with an asynchronous clear, because they must drop at once
-with a reset. A ready that drops inside the setup window of an edge at which
-the master presents a transfer is seen as taken or not taken. Only the full
-flag depends on it, one flop for each channel, and the address and data
-registers load whenever their full flag is clear, so the transfer is taken
-whole or not at all.
+the only AXI flops with an asynchronous clear. ``bvalid`` and ``rvalid`` must
+drop at once with the AXI reset. ``front_up`` and ``core_up`` must act at the
+next ``axi_clk`` edge whenever the reset came, also after a stopped clock.
+Their clear reaches ``write_request``, ``read_request`` and the readies
+untimed, as a synchronizer's first stage would, and the core side samples the
+requests no earlier than a core period later.
 
 Registers
 ---------
@@ -615,7 +635,7 @@ The transfer resets follow their domain's synchronized reset through two
 ``u_registers.u_transfer_reset``). ``ts_ready``, the ingress' ``link_up`` and
 ``request_observed`` flags and its request synchronizer are cleared at once
 by ``ts_rst_n`` or ``core_rst_n``, and the AXI ready outputs by
-``axi_rst_n`` or ``core_rst_n``. Their release is synchronous to the core
+``axi_rst_n``. Their release is synchronous to the core
 clock, and their D input is low for several cycles around it, because the
 core side raises no flush request in the first two cycles after its reset.
 
@@ -646,9 +666,11 @@ That covers every synchronizer and handshake with a wide margin. With
      - 0
      - any pulse
    * - ``axi_rst_n``
-     - The AXI transfer reset (two AXI edges) and then the core copy (one
-       core edge) must be asserted for an edge each. The synchronizer holds
-       the reset for two AXI edges after the pin, so any pulse is enough.
+     - The AXI transfer reset (two AXI edges) must be asserted for an edge.
+       The core side must then see ``front_linked`` low for one core edge,
+       but the link waits for that after the reset, so ``core_clk`` need not
+       run during it. The synchronizer holds the reset for two AXI edges
+       after the pin, so any pulse is enough.
      - 2 ``T_a`` + ``T_c``
      - one AXI cycle
    * - ``ts_rst_n``
@@ -662,8 +684,9 @@ of the domain being reset must run for the whole length, because the
 transfer resets work on the clock. The other domains' clocks may stop. The
 flush handshake waits for them, and ``core_up`` clears without a clock, so an
 AXI transaction left unanswered by a core reset during which ``axi_clk``
-stopped is answered ``SLVERR`` at the second ``axi_clk`` edge after the
-restart.
+stopped is answered ``SLVERR`` by the second ``axi_clk`` edge after the
+restart. After an AXI reset during which ``core_clk`` stopped, the AXI side
+waits for the link until ``core_clk`` runs again.
 
 .. list-table::
    :header-rows: 1
@@ -671,15 +694,18 @@ restart.
    * - reset alone
      - behaviour
    * - ``core_rst_n``
-     - ``ts_ready`` and the AXI readies drop at once. An unanswered AXI
-       transaction is answered ``SLVERR`` within 4 ``T_c``. A read that the
+     - ``ts_ready`` drops at once and the AXI readies at the next
+       ``axi_clk`` edge. An unanswered AXI transaction is answered
+       ``SLVERR`` within 4 ``T_c``. A read that the
        core side completes within two cycles of the assertion returns the
        reset value with ``OKAY``. After the reset the FIFO is flushed and the
        ingress skips to the next ``ts_sop``.
    * - ``axi_rst_n``
-     - The AXI side is idle after the reset and hands the core side no
-       request once the reset asserts. A write that the core side had
-       captured is applied whole. Registers and traffic are untouched.
+     - The AXI side is idle after the reset and raises no request from the
+       first ``axi_clk`` edge after it asserts. It takes no transaction until
+       the core side has seen the reset, which needs ``core_clk`` edges. A
+       write that the core side had captured is applied whole. Registers and
+       traffic are untouched.
    * - ``ts_rst_n``
      - The core side reads the entries written before the reset until it sees
        ``settled`` low, then flushes. Packets already committed stay buffered and
