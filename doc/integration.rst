@@ -209,7 +209,8 @@ so they can be released in any order. While a domain is in reset, the ports
 behind it accept nothing: ``ts_ready`` is low while ``ts_rst_n`` or
 ``core_rst_n`` is asserted, the AXI ready outputs are low while
 ``axi_rst_n`` is asserted and from the first ``axi_clk`` edge after
-``core_rst_n`` asserts, and every ``smpN_valid`` is
+``core_rst_n`` asserts (the second when it coincides with an edge), and
+every ``smpN_valid`` is
 low from the first ``core_clk`` edge after ``core_rst_n`` falls. In the
 ``shift`` mode the tester holds ``core_rst_n`` high.
 

@@ -634,10 +634,11 @@ The transfer resets follow their domain's synchronized reset through two
 ``sync_bit`` stages (``u_axi.u_transfer_reset``,
 ``u_registers.u_transfer_reset``). ``ts_ready``, the ingress' ``link_up`` and
 ``request_observed`` flags and its request synchronizer are cleared at once
-by ``ts_rst_n`` or ``core_rst_n``, and the AXI ready outputs by
-``axi_rst_n``. Their release is synchronous to the core
+by ``ts_rst_n`` or ``core_rst_n``. Their release is synchronous to the core
 clock, and their D input is low for several cycles around it, because the
 core side raises no flush request in the first two cycles after its reset.
+The AXI ready outputs are cleared at once by ``axi_rst_n`` only and are
+released on ``axi_clk``, with their D input low until the link is up.
 
 Each reset must be held for 32 core cycles (311 ns), as the interface says.
 That covers every synchronizer and handshake with a wide margin. With
@@ -671,7 +672,7 @@ That covers every synchronizer and handshake with a wide margin. With
        but the link waits for that after the reset, so ``core_clk`` need not
        run during it. The synchronizer holds the reset for two AXI edges
        after the pin, so any pulse is enough.
-     - 2 ``T_a`` + ``T_c``
+     - 3 ``T_a`` + ``T_c``
      - one AXI cycle
    * - ``ts_rst_n``
      - ``settled`` stays low until the core side has answered, so the flush
