@@ -873,9 +873,13 @@
     realtime     accept_time;
     int          target;
     int          early;
+    int          first_edge_writes;
+    int          first_edge_reads;
     longint      start;
 
     start = cycle;
+    first_edge_writes = 0;
+    first_edge_reads = 0;
     power_on_reset();
     for (int c = 0; c < 12; c++) begin
       enable_fresh(c, 1'b1, c % 5);
@@ -1006,18 +1010,20 @@
           fail($sformatf("write accepted before a core reset at offset %0d: response %b, register %h", offset,
                          response, after));
         end
+      end else if (at_core_reset_edge(accept_time)) begin
+        first_edge_writes++;
+        if (response != RESP_SLVERR || after != 32'd0) begin
+          fail($sformatf("write accepted at the first axi_clk edge of a core reset at offset %0d: response %b, register %h",
+                         offset, response, after));
+        end
       end else if (accept_time > release_time) begin
         if (response != RESP_OKAY || after != new_value) begin
           fail($sformatf("write accepted after the core reset: response %b, register %h, written %h", response,
                          after, new_value));
         end
-      end else if (last_address_accept >= 0.0 && last_address_accept + 0.5 * period_ns < reset_time) begin
-        if (response != RESP_OKAY || after != new_value) begin
-          fail($sformatf("write whose data came after a core reset: response %b, register %h, written %h",
-                         response, after, new_value));
-        end
       end else begin
-        fail($sformatf("write accepted while the core was in reset (offset %0d)", offset));
+        fail($sformatf("write accepted while the core was in reset (offset %0d) at %0.3f ns, the reset's first axi_clk edge at %0.3f ns",
+                       offset, accept_time, core_reset_edge));
       end
       for (int c = 0; c < CHANNELS; c++) begin
         cfg_shadow[c] = 32'd0;
@@ -1063,12 +1069,19 @@
             (response == RESP_OKAY && data != new_value && data != 32'd0)) begin
           fail($sformatf("read accepted before a core reset at offset %0d: %h %b", offset, data, response));
         end
+      end else if (at_core_reset_edge(accept_time)) begin
+        first_edge_reads++;
+        if (response != RESP_SLVERR || data != 32'd0) begin
+          fail($sformatf("read accepted at the first axi_clk edge of a core reset at offset %0d: %h %b", offset, data,
+                         response));
+        end
       end else if (accept_time > release_time) begin
         if (response != RESP_OKAY || (data != 32'd0 && data != new_value)) begin
           fail($sformatf("read accepted after the core reset: %h %b", data, response));
         end
       end else begin
-        fail($sformatf("read accepted while the core was in reset (offset %0d)", offset));
+        fail($sformatf("read accepted while the core was in reset (offset %0d) at %0.3f ns, the reset's first axi_clk edge at %0.3f ns",
+                       offset, accept_time, core_reset_edge));
       end
       for (int c = 0; c < CHANNELS; c++) begin
         cfg_shadow[c] = 32'd0;
@@ -1076,6 +1089,8 @@
       cfg_shadow[target] = new_value;
       check_all_cfg("CHAN_CFG after a core reset during a read");
     end
+    note($sformatf("core resets: %0d writes and %0d reads taken at the first axi_clk edge after the assertion",
+                   first_edge_writes, first_edge_reads));
 
     finish_traffic();
     check_all_channels();

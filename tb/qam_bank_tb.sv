@@ -162,6 +162,7 @@ module qam_bank_tb;
     .core_check  (core_check),
     .axi_check   (axi_check),
     .ts_check    (ts_check),
+    .axi_clk     (axi_clk),
     .core_rst_n  (core_rst_n),
     .axi_rst_n   (axi_rst_n),
     .ts_rst_n    (ts_rst_n),
@@ -417,6 +418,33 @@ module qam_bank_tb;
       allow_edge[c] = cycle + 1;
     end
   end
+
+  // A core reset reaches the AXI readies at the first axi_clk edge after it
+  // asserts, so a handshake can still complete there. An edge at the moment
+  // of the assertion counts as before it.
+  realtime core_reset_fall;
+  realtime core_reset_edge;
+
+  initial begin : core_reset_edges
+    core_reset_fall = 0.0;
+    core_reset_edge = 0.0;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_edge = -1.0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (core_reset_edge < 0.0 && $realtime > core_reset_fall) begin
+      core_reset_edge = $realtime;
+    end
+  end
+
+  function automatic bit at_core_reset_edge(realtime moment);
+    return core_reset_edge >= 0.0 && moment > core_reset_edge - 0.25 * period_ns
+           && moment < core_reset_edge + 0.25 * period_ns;
+  endfunction
 
   task automatic set_requests(int mode, logic [3:0] mask);
     for (int n = 0; n < 4; n++) begin

@@ -4,6 +4,7 @@ module qam_port_rules (
   input logic        core_check,
   input logic        axi_check,
   input logic        ts_check,
+  input logic        axi_clk,
   input logic        core_rst_n,
   input logic        axi_rst_n,
   input logic        ts_rst_n,
@@ -53,9 +54,31 @@ module qam_port_rules (
   );
 
   // AXI readies and responses
+  // A core reset reaches the readies at the first axi_clk edge after it
+  // asserts, so they may stay high until then. When it asserts at an edge,
+  // that edge still counts as before the reset.
+  realtime core_reset_fall;
+  logic    core_reset_clocked;
+
+  initial begin
+    core_reset_fall = 0.0;
+    core_reset_clocked = 1'b0;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+    core_reset_clocked = 1'b0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (!core_rst_n && $realtime > core_reset_fall) begin
+      core_reset_clocked = 1'b1;
+    end
+  end
+
   axi_ready_low_in_reset: assert property (
     @(posedge axi_check) disable iff (!armed)
-    (!axi_rst_n || !core_rst_n) |-> !(axi_awready || axi_wready || axi_arready)
+    (!axi_rst_n || (!core_rst_n && core_reset_clocked)) |-> !(axi_awready || axi_wready || axi_arready)
   );
 
   axi_no_response_in_reset: assert property (
