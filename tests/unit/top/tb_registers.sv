@@ -175,6 +175,7 @@ module tb_registers;
   int errors = 0;
   int checks = 0;
   int slverr_seen [2] = '{0, 0};
+  int first_edge_seen [2] = '{0, 0};
   int late_seen = 0;
 
   task automatic check(input bit condition, input string message);
@@ -187,12 +188,33 @@ module tb_registers;
     end
   endtask
 
+  // First axi_clk edge after the core reset asserts. The readies may stay
+  // high until then, and an edge at the moment of the assertion counts as
+  // one before it.
+  realtime core_reset_asserted_at = 0.0;
+  realtime core_reset_edge = 0.0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_asserted_at = $realtime;
+    core_reset_edge = -1.0;
+  end
+
+  always @(posedge axi_clk) begin
+    if (core_reset_edge < 0.0 && $realtime > core_reset_asserted_at) begin
+      core_reset_edge = $realtime;
+    end
+  end
+
+  function automatic bit near_core_reset_edge(realtime moment);
+    return core_reset_edge >= 0.0 && moment > core_reset_edge - 1.0 && moment < core_reset_edge + 1.0;
+  endfunction
+
   // No ready while either domain is in reset, checked every 0.5 ns
   logic axi_domain_reset;
   logic core_domain_reset;
 
   assign axi_domain_reset = ~axi_rst_n | ~axi_rst_sync_n;
-  assign core_domain_reset = ~core_rst_n | ~core_rst_sync_n;
+  assign core_domain_reset = (~core_rst_n | ~core_rst_sync_n) & core_reset_edge >= 0.0;
 
   initial begin
     #20.123;
@@ -212,6 +234,12 @@ module tb_registers;
   realtime write_accepted_at;
   realtime read_accepted_at;
   realtime reset_released_at;
+
+  realtime axi_edge_at = 0.0;
+
+  always @(posedge axi_clk) begin
+    axi_edge_at = $realtime;
+  end
 
   task automatic before_edge();
     @(negedge axi_clk);
@@ -535,6 +563,7 @@ module tb_registers;
     logic [1:0] response;
     logic [31:0] data;
     bit answered;
+    realtime accepted_edge;
 
     $display("test %s reset in each cycle of a transfer", core ? "core" : "axi");
     for (int kind = 0; kind < 2; kind++) begin
@@ -574,12 +603,27 @@ module tb_registers;
         repeat (2) @(posedge axi_clk);
         #1;
 
+        accepted_edge = (kind == 0 ? write_accepted_at : read_accepted_at) - 1.1;
         if (core && kind == 0 && write_accepted_at > reset_released_at) begin
           // accepted only after the reset, so an ordinary write
           check(answered && response == OKAY, $sformatf("core reset at offset %0d: late write %b", offset, response));
           late_seen++;
           clear_model();
           config_model[5] = new_value;
+        end else if (core && kind == 1 && read_accepted_at > reset_released_at) begin
+          check(answered && response == OKAY && data == 32'd0,
+                $sformatf("core reset at offset %0d: late read 0x%08h %b", offset, data, response));
+          clear_model();
+        end else if (core && accepted_edge > core_reset_asserted_at) begin
+          // taken at the first axi_clk edge of the reset, and never later
+          check(near_core_reset_edge(accepted_edge),
+                $sformatf("core reset at offset %0d: taken at %0.3f ns, after the reset's first axi_clk edge at %0.3f ns",
+                          offset, accepted_edge, core_reset_edge));
+          check(answered && response == SLVERR && (kind == 0 || data == 32'd0),
+                $sformatf("core reset at offset %0d: taken at its first axi_clk edge, answered %b with 0x%08h", offset,
+                          response, data));
+          first_edge_seen[kind]++;
+          clear_model();
         end else if (core) begin
           // exactly one response, then every register is at its reset value
           check(answered, $sformatf("core reset at offset %0d: no response", offset));
@@ -611,6 +655,128 @@ module tb_registers;
         write_expect(12'h100, 32'h0000_0009, 4'h1, OKAY);
         config_model[0] = 5'h09;
         read_expect(12'h100, 32'h9, OKAY);
+      end
+    end
+  endtask
+
+  // A transaction presented while the core reset is asserted, before its
+  // first axi_clk edge or later. Kinds: write, address first, data first
+  // (the other half one AXI cycle later), read of ID.
+  task automatic test_core_reset_presented();
+    realtime phases [4] = '{0.0, 1.2, 10.0, 19.0};
+    int slots [3] = '{1, 2, 8};
+
+    $display("test transactions presented in a core reset");
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          realtime address_edge;
+          realtime data_edge;
+          realtime taken_edge;
+          realtime edge_time;
+          logic [1:0] response;
+          logic [31:0] data;
+          bit answered;
+          bit address_handshake;
+          bit data_handshake;
+          int cycles;
+          string trial;
+
+          trial = $sformatf("core reset %0.1f ns after an AXI edge, kind %0d presented before edge %0d", phases[phase],
+                            kind, slots[slot]);
+          start_up();
+          read_expect(12'h000, ID_VALUE, OKAY);
+          @(posedge axi_clk);
+          #(phases[phase]);
+          fork
+            pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+            begin
+
+              // presented just after the assertion, or 1 ns after an edge
+              if (slots[slot] == 1) begin
+                #0.2;
+              end else begin
+                repeat (slots[slot] - 1) @(posedge axi_clk);
+                #1.0;
+              end
+              address_edge = -1.0;
+              data_edge = -1.0;
+              answered = 1'b0;
+              awaddr = 12'h114;
+              wdata = 32'h0000_000E;
+              wstrb = 4'h1;
+              araddr = 12'h000;
+              awvalid = kind == 0 || kind == 1;
+              wvalid = kind == 0 || kind == 2;
+              arvalid = kind == 3;
+              bready = 1'b1;
+              rready = 1'b1;
+              cycles = 0;
+              while (!answered && cycles < 200) begin
+                #(axi_edge_at + 2.0 * AXI_HALF - 0.1 - $realtime);
+                edge_time = $realtime + 0.1;
+                address_handshake = awvalid & awready;
+                data_handshake = wvalid & wready;
+                if (arvalid & arready) begin
+                  address_edge = edge_time;
+                end
+                if (bvalid || rvalid) begin
+                  answered = 1'b1;
+                  response = kind == 3 ? rresp : bresp;
+                  data = rdata;
+                end
+                after_edge();
+                if (address_handshake) begin
+                  awvalid = 1'b0;
+                  address_edge = edge_time;
+                end
+                if (data_handshake) begin
+                  wvalid = 1'b0;
+                  data_edge = edge_time;
+                end
+                if (arvalid && address_edge >= 0.0) begin
+                  arvalid = 1'b0;
+                end
+                if (cycles == 0 && kind == 1) begin
+                  wvalid = 1'b1;
+                end
+                if (cycles == 0 && kind == 2) begin
+                  awvalid = 1'b1;
+                end
+                cycles++;
+              end
+              clear_master();
+            end
+          join
+          repeat (2) @(posedge axi_clk);
+          #1;
+          check(answered, $sformatf("%s: no response", trial));
+
+          // The half presented before the first edge is taken there, unless
+          // the reset asserted at an edge, which may drop the readies at once
+          if (slots[slot] == 1 && phase != 0) begin
+            check(near_core_reset_edge(kind == 2 ? data_edge : address_edge),
+                  $sformatf("%s: not taken at the reset's first axi_clk edge", trial));
+          end
+          taken_edge = kind == 3 ? address_edge : (address_edge > data_edge ? address_edge : data_edge);
+          if (near_core_reset_edge(taken_edge)) begin
+            check(response == SLVERR && (kind != 3 || data == 32'd0),
+                  $sformatf("%s: taken at the reset's first axi_clk edge, answered %b with 0x%08h", trial, response,
+                            data));
+            first_edge_seen[kind == 3 ? 1 : 0]++;
+          end else if (taken_edge > reset_released_at) begin
+            check(response == OKAY && (kind != 3 || data == ID_VALUE),
+                  $sformatf("%s: taken after the reset, answered %b with 0x%08h", trial, response, data));
+            if (kind != 3) begin
+              config_model[5] = 5'h0E;
+              late_seen++;
+            end
+          end else begin
+            check(1'b0, $sformatf("%s: taken at %0.3f ns in the reset, its first axi_clk edge at %0.3f ns", trial,
+                                  taken_edge, core_reset_edge));
+          end
+          check_all_config();
+        end
       end
     end
   endtask
@@ -655,10 +821,12 @@ module tb_registers;
     test_same_cycle();
     test_resets(1'b0);
     test_resets(1'b1);
+    test_core_reset_presented();
     test_both_resets();
-    $display("core reset in a transfer: %0d writes and %0d reads answered SLVERR, %0d writes accepted after it",
-             slverr_seen[0], slverr_seen[1], late_seen);
-    check(slverr_seen[0] > 0 && slverr_seen[1] > 0 && late_seen > 0, "the core reset runs did not reach every outcome");
+    $display("core reset in a transfer: %0d writes and %0d reads taken before it answered SLVERR, %0d and %0d taken at its first axi_clk edge, %0d writes accepted after it",
+             slverr_seen[0], slverr_seen[1], first_edge_seen[0], first_edge_seen[1], late_seen);
+    check(slverr_seen[0] > 0 && slverr_seen[1] > 0 && first_edge_seen[0] > 0 && first_edge_seen[1] > 0 && late_seen > 0,
+          "the core reset runs did not reach every outcome");
     $display("checks %0d errors %0d", checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
