@@ -1482,10 +1482,340 @@
     check_all_cfg($sformatf("%s: CHAN_CFG after the trial", trial));
   endtask
 
+  // ------------------------------------------------------------------
+  // Link trials: core_clk stopped through an AXI reset, and transactions
+  // presented just before the first axi_clk edge of a core reset
+  // ------------------------------------------------------------------
+
+  localparam int LINK_NONE = 0;
+  localparam int LINK_WRITE = 1;
+  localparam int LINK_READ = 2;
+
+  function automatic string link_name(int kind);
+    case (kind)
+      LINK_WRITE: return "write";
+      LINK_READ: return "read";
+      default: return "nothing";
+    endcase
+  endfunction
+
+  // A first write of CHAN_CFG[target] or read of ID is taken at axi_clk edge
+  // H, and the AXI reset asserts 1.3 ns after core edge H + ran, with
+  // core_clk stopped from the next core edge on. Without a first
+  // transaction core_clk runs on for ran core edges into the AXI reset.
+  // core_clk restarts ten AXI cycles after the release, at an axi_clk rising
+  // edge or a core cycle later. The second transaction, on CHAN_CFG[other]
+  // and presented in the first AXI cycle after the release, must not be
+  // taken before the restart and must then be answered OKAY with its own
+  // data. The first write is applied whole or not at all.
+  task automatic stopped_core_trial(int first, int ran, int second, int target, int other, bit late_phase);
+    string       trial;
+    logic [31:0] old_value;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [1:0]  response;
+    bit          completed;
+    bit          restarted;
+    bit          answered;
+    longint      reset_edge;
+    realtime     reset_time;
+    realtime     restart_time;
+    realtime     accept_time;
+    int          ready_seen;
+    int          stray_seen;
+
+    trial = $sformatf("%s of CHAN_CFG[%0d] after an AXI reset with core_clk stopped (first %s, %0d core edges)",
+                      link_name(second), other, link_name(first), ran);
+    if (second == LINK_READ && cfg_shadow[other] == 32'd0) begin
+      cfg_shadow[other] = cfg_value(1'b0, 1'b1, other % 5);
+      reg_write(addr_cfg(other), cfg_shadow[other]);
+    end
+    old_value = cfg_shadow[target];
+    first_value = cfg_value(1'b0, ~old_value[1], (int'(old_value[4:2]) + 2) % 5);
+    second_value = cfg_value(1'b0, ~cfg_shadow[other][1], (int'(cfg_shadow[other][4:2]) + 1) % 5);
+    restarted = 1'b0;
+    answered = 1'b0;
+    ready_seen = 0;
+    stray_seen = 0;
+
+    // First transaction at edge H
+    if (first == LINK_NONE) begin
+      @(posedge core_clk);
+      reset_edge = core_edges;
+    end else begin
+      @(posedge axi_probe);
+      if (!(axi_awready && axi_wready && axi_arready)) begin
+        fail($sformatf("%s: the slave was not ready, trial not run", trial));
+        return;
+      end
+      if (first == LINK_WRITE) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr = addr_cfg(target);
+        axi_wvalid = 1'b1;
+        axi_wdata = first_value;
+        axi_wstrb = 4'hF;
+      end else begin
+        axi_arvalid = 1'b1;
+        axi_araddr = ADDR_ID;
+      end
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+      @(posedge axi_clk);
+      reset_edge = core_edges + ran;
+      @(negedge core_clk);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+    end
+
+    fork
+      begin
+        while (core_edges < reset_edge) @(posedge core_clk);
+        #(1.3);
+        axi_rst_n = 1'b0;
+        reset_time = $realtime;
+        if (first == LINK_NONE) begin
+          while (core_edges < reset_edge + ran) @(posedge core_clk);
+        end
+        core_restart_edge = NEVER;
+        core_stopped = 1'b1;
+        #(reset_min - ($realtime - reset_time));
+        axi_rst_n = 1'b1;
+        repeat (10) @(posedge axi_probe);
+        core_restart_edge = core_edges + (late_phase ? 2 : 1);
+        @(posedge core_clk);
+        restart_time = $realtime;
+        restarted = 1'b1;
+      end
+      begin
+        wait (!axi_rst_n);
+        if (second == LINK_WRITE) begin
+          axi_write(addr_cfg(other), second_value, 4'hF, response, completed);
+          accept_time = last_write_accept + 0.5 * period_ns;
+        end else begin
+          axi_read(addr_cfg(other), data, response, completed);
+          accept_time = last_read_accept + 0.5 * period_ns;
+        end
+        answered = 1'b1;
+      end
+      begin
+        wait (!axi_rst_n);
+        @(posedge axi_rst_n);
+        while (!answered) begin
+          @(posedge axi_probe);
+          if (!restarted && (axi_awready || axi_wready || axi_arready)) begin
+            ready_seen++;
+          end
+          if (!answered && (second == LINK_WRITE ? axi_rvalid : axi_bvalid)) begin
+            stray_seen++;
+          end
+        end
+      end
+    join
+
+    if (ready_seen > 0) begin
+      fail($sformatf("%s: an AXI ready high in %0d AXI cycles after the reset with core_clk stopped", trial,
+                     ready_seen));
+    end
+    if (stray_seen > 0) begin
+      fail($sformatf("%s: %s high in %0d AXI cycles after the reset", trial,
+                     second == LINK_WRITE ? "rvalid" : "bvalid", stray_seen));
+    end
+    if (!completed || response != RESP_OKAY) begin
+      fail($sformatf("%s: answered %s (completed %0d)", trial, response_name(response), completed));
+    end else if (accept_time < restart_time) begin
+      fail($sformatf("%s: taken at %0.3f ns, core_clk stopped until %0.3f ns", trial, accept_time, restart_time));
+    end
+    if (second == LINK_WRITE) begin
+      cfg_shadow[other] = second_value;
+    end else if (completed && data != cfg_shadow[other]) begin
+      fail($sformatf("%s: read %h, expected %h", trial, data, cfg_shadow[other]));
+    end
+
+    // The first write whole or not at all, and no other register changed
+    if (first == LINK_WRITE) begin
+      reg_read(addr_cfg(target), after);
+      if (after != old_value && after != first_value) begin
+        fail($sformatf("%s: CHAN_CFG[%0d] reads %h, neither old %h nor written %h", trial, target, after, old_value,
+                       first_value));
+      end
+      cfg_shadow[target] = after;
+    end
+    check_all_cfg($sformatf("%s: CHAN_CFG after the trial", trial));
+  endtask
+
+  localparam int EDGE_WRITE = 0;
+  localparam int EDGE_READ = 1;
+  localparam int EDGE_ADDRESS = 2;
+  localparam int EDGE_DATA = 3;
+
+  localparam int PHASE_AT_EDGE = 0;
+  localparam int PHASE_AFTER_EDGE = 1;
+  localparam int PHASE_MIDDLE = 2;
+  localparam int PHASE_AFTER_PROBE = 3;
+
+  // A core reset asserts at an axi_clk edge E0, 1.3 ns after it, 1.3 ns
+  // after the core edge between, or 1.3 ns after the probe before the next
+  // edge E1. The master presents at that probe a write of CHAN_CFG[target],
+  // a read of ID, or the address or data of the write alone with the other
+  // half one AXI cycle later. The readies fall only at E1, so what was
+  // presented is taken there. A transaction complete at E1 is answered
+  // SLVERR (a read with zero data) within four core edges of the reset, and
+  // the write has no effect. A half write waits and is carried out after
+  // the reset. With the reset at E0 itself the readies may also fall at E0,
+  // and then the transaction is taken after the reset.
+  task automatic first_edge_trial(int kind, int phase, int target, output bit at_first_edge);
+    string       trial;
+    string       moment;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          answered;
+    bit          address_taken;
+    bit          data_taken;
+    longint      reset_edge;
+    longint      launch_edge;
+    realtime     release_time;
+    realtime     address_edge;
+    realtime     data_edge;
+    realtime     taken_edge;
+    realtime     first_half;
+    realtime     edge_time;
+
+    case (phase)
+      PHASE_AT_EDGE: moment = "at an axi_clk edge";
+      PHASE_AFTER_EDGE: moment = "1.3 ns after an axi_clk edge";
+      PHASE_MIDDLE: moment = "1.3 ns after the core edge between";
+      default: moment = "1.3 ns after the probe";
+    endcase
+    value = cfg_value(1'b0, target % 2 == 0, 1 + target % 4);
+    case (kind)
+      EDGE_WRITE: trial = $sformatf("write of %h to CHAN_CFG[%0d], core reset %s", value, target, moment);
+      EDGE_READ: trial = $sformatf("read of ID, core reset %s", moment);
+      EDGE_ADDRESS: trial = $sformatf("address first of a write to CHAN_CFG[%0d], core reset %s", target, moment);
+      default: trial = $sformatf("data first of a write to CHAN_CFG[%0d], core reset %s", target, moment);
+    endcase
+    at_first_edge = 1'b0;
+    answered = 1'b0;
+    response = 2'b00;
+    data = 32'd0;
+    address_edge = -1.0;
+    data_edge = -1.0;
+    launch_edge = -1;
+
+    @(posedge axi_probe);
+    if (!(axi_awready && axi_wready && axi_arready)) begin
+      fail($sformatf("%s: the slave was not ready, trial not run", trial));
+      return;
+    end
+    @(posedge axi_clk);
+    fork
+      begin
+        case (phase)
+          PHASE_AFTER_EDGE: #(1.3);
+          PHASE_MIDDLE: begin
+            @(posedge core_clk);
+            #(1.3);
+          end
+          PHASE_AFTER_PROBE: begin
+            @(posedge axi_probe);
+            #(1.3);
+          end
+          default: ;
+        endcase
+        reset_edge = core_edges;
+        core_reset_pulse(reset_min);
+        release_time = $realtime;
+      end
+      begin
+        @(posedge axi_probe);
+        axi_awaddr = addr_cfg(target);
+        axi_wdata = value;
+        axi_wstrb = 4'hF;
+        axi_araddr = ADDR_ID;
+        axi_awvalid = kind == EDGE_WRITE || kind == EDGE_ADDRESS;
+        axi_wvalid = kind == EDGE_WRITE || kind == EDGE_DATA;
+        axi_arvalid = kind == EDGE_READ;
+        axi_bready = 1'b1;
+        axi_rready = 1'b1;
+        for (int k = 0; k < 100 && !answered; k++) begin
+          if (kind == EDGE_READ ? axi_rvalid : axi_bvalid) begin
+            answered = 1'b1;
+            response = kind == EDGE_READ ? axi_rresp : axi_bresp;
+            data = kind == EDGE_READ ? axi_rdata : 32'd0;
+            launch_edge = core_edges - 1;
+          end
+          address_taken = (axi_awvalid && axi_awready) || (axi_arvalid && axi_arready);
+          data_taken = axi_wvalid && axi_wready;
+          edge_time = $realtime + 0.5 * period_ns;
+          @(posedge axi_probe);
+          if (address_taken) begin
+            axi_awvalid = 1'b0;
+            axi_arvalid = 1'b0;
+            address_edge = edge_time;
+          end
+          if (data_taken) begin
+            axi_wvalid = 1'b0;
+            data_edge = edge_time;
+          end
+          if (k == 0 && kind == EDGE_ADDRESS) begin
+            axi_wvalid = 1'b1;
+          end
+          if (k == 0 && kind == EDGE_DATA) begin
+            axi_awvalid = 1'b1;
+          end
+        end
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+    join
+
+    // What was presented before E1 is taken there
+    first_half = (kind == EDGE_DATA) ? data_edge : address_edge;
+    taken_edge = (kind == EDGE_READ || address_edge > data_edge) ? address_edge : data_edge;
+    if (answered && phase != PHASE_AT_EDGE && !at_core_reset_edge(first_half)) begin
+      fail($sformatf("%s: taken at %0.3f ns, not at the reset's first axi_clk edge at %0.3f ns", trial, first_half,
+                     core_reset_edge));
+    end
+    if (!answered) begin
+      fail($sformatf("%s: no response", trial));
+    end else if (at_core_reset_edge(taken_edge)) begin
+      at_first_edge = 1'b1;
+      if (kind == EDGE_READ && (response != RESP_SLVERR || data != 32'd0)) begin
+        fail($sformatf("%s: taken at the reset's first axi_clk edge, answered %s with %h, expected SLVERR with zero data",
+                       trial, response_name(response), data));
+      end else if (response != RESP_SLVERR) begin
+        fail($sformatf("%s: taken at the reset's first axi_clk edge, answered %s, expected SLVERR", trial,
+                       response_name(response)));
+      end else if (launch_edge > reset_edge + 4) begin
+        fail($sformatf("%s: answered at core edge %0d after the reset asserted, expected at most 4", trial,
+                       launch_edge - reset_edge));
+      end
+    end else if (taken_edge > release_time) begin
+      if (response != RESP_OKAY || (kind == EDGE_READ && data != ID_VALUE)) begin
+        fail($sformatf("%s: taken after the reset, answered %s with %h", trial, response_name(response), data));
+      end
+      if (kind != EDGE_READ) begin
+        cfg_shadow[target] = value;
+      end
+    end else begin
+      fail($sformatf("%s: taken at %0.3f ns in the reset, its first axi_clk edge at %0.3f ns", trial, taken_edge,
+                     core_reset_edge));
+    end
+    check_all_cfg($sformatf("%s: CHAN_CFG after the trial", trial));
+  endtask
+
   task automatic transfer_trials();
     int restarts [$];
     int errors_before;
     int trial;
+    int link;
+    int edge_trials;
+    int taken_first;
+    bit at_first_edge;
 
     power_on_reset();
     errors_before = failures;
@@ -1517,8 +1847,45 @@
         trial++;
       end
     end
+    // core_clk stopped through an AXI reset, with nothing, a write or a read
+    // of ID left in the transfer
+    preset_config();
+    link = 0;
+    for (int ran = 0; ran <= 12; ran += 12) begin
+      for (int second = LINK_WRITE; second <= LINK_READ; second++) begin
+        stopped_core_trial(LINK_NONE, ran, second, 0, (3 * link + 1) % CHANNELS, link % 2 == 1);
+        link++;
+      end
+    end
+    for (int ran = 2; ran <= 4; ran++) begin
+      for (int second = LINK_WRITE; second <= LINK_READ; second++) begin
+        stopped_core_trial(LINK_WRITE, ran, second, (3 * link + 2) % CHANNELS, (3 * link + 1) % CHANNELS,
+                           link % 2 == 1);
+        link++;
+      end
+    end
+    for (int ran = 3; ran <= 6; ran++) begin
+      for (int second = LINK_WRITE; second <= LINK_READ; second++) begin
+        stopped_core_trial(LINK_READ, ran, second, 0, (3 * link + 1) % CHANNELS, link % 2 == 1);
+        link++;
+      end
+    end
+
+    // Transactions presented just before the first axi_clk edge of a core
+    // reset
+    edge_trials = 0;
+    taken_first = 0;
+    for (int phase = PHASE_AT_EDGE; phase <= PHASE_AFTER_PROBE; phase++) begin
+      for (int kind = EDGE_WRITE; kind <= EDGE_DATA; kind++) begin
+        first_edge_trial(kind, phase, (5 * edge_trials + 3) % CHANNELS, at_first_edge);
+        edge_trials++;
+        taken_first += at_first_edge;
+      end
+    end
+
     if (failures == errors_before) begin
-      note($sformatf("transfer trials: 8 held responses and %0d stopped-clock trials as expected", trial));
+      note($sformatf("transfer trials: 8 held responses, %0d stopped-clock trials, %0d stopped-core trials and %0d first-edge trials (%0d complete at that edge) as expected",
+                     trial, link, edge_trials, taken_first));
     end
   endtask
 

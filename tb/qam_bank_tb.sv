@@ -247,6 +247,11 @@ module qam_bank_tb;
   bit     axi_stopped;
   longint axi_restart_edge;
 
+  // core_stopped does the same to core_clk, while axi_clk runs on. The core
+  // edges are still counted while it is stopped.
+  bit     core_stopped;
+  longint core_restart_edge;
+
   initial begin : core_clocks
     realtime half;
     core_clk = 1'b0;
@@ -255,6 +260,8 @@ module qam_bank_tb;
     core_edges = 0;
     axi_stopped = 1'b0;
     axi_restart_edge = 0;
+    core_stopped = 1'b0;
+    core_restart_edge = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 9.708;
     end
@@ -263,7 +270,12 @@ module qam_bank_tb;
     forever begin
       #(half);
       core_edges++;
-      core_clk = 1'b1;
+      if (core_stopped && core_edges < core_restart_edge) begin
+        core_clk = 1'b0;
+      end else begin
+        core_stopped = 1'b0;
+        core_clk = 1'b1;
+      end
       if (axi_stopped && core_edges < axi_restart_edge) begin
         axi_clk = 1'b0;
       end else begin
