@@ -54,7 +54,10 @@ A core reset in traffic is asserted just after a ``ts_clk`` edge in the high
 half of ``core_clk``, AXI resets 1.3 ns after a ``core_clk`` edge and TS
 resets 1.3 ns after a ``ts_clk`` falling edge. The reset then reaches every
 port it holds before the next sampling instant, so no handshake is half
-seen.
+seen. The AXI readies are the exception. A core reset drops them only at the
+first ``axi_clk`` rising edge after it asserts, and a reset that asserts at
+an edge counts as asserted after it. A ready that the bench samples high is
+therefore still high at the edge that follows.
 
 The bench can also stop ``axi_clk``, as the interface allows during a core
 reset. It is then held low from the next ``core_clk`` rising edge and rises
@@ -63,6 +66,14 @@ with those of ``core_clk``. Restarting at an even or an odd number of core
 edges puts it in either phase against the one it had. No AXI signal is
 driven or sampled while the clock is stopped, because the sampling instants
 of the AXI pins come from ``axi_clk`` itself.
+
+``core_clk`` can be stopped in the same way while ``axi_clk`` runs on, as the
+interface allows during an AXI reset. The generator keeps counting the core
+edges that it leaves out, so ``axi_clk`` keeps its period and stays on the
+grid of the stopped clock, and ``core_clk`` comes back at a chosen edge of
+that grid, in phase with ``axi_clk`` or one core cycle after it. The AXI
+sampling instants go on, while the combiner and the core pin rules pause
+with ``core_clk``.
 
 Combiner
 --------
@@ -281,7 +292,10 @@ Runs
 The AXI reset and core reset cases of ``resets,case=axi`` step the reset by
 one core cycle from before the transaction until its response has come
 twice. A response counts as given before a reset when the ``axi_clk`` edge
-that launched it came first.
+that launched it came first. In the first two steps of each core reset case
+the reset asserts before the ``axi_clk`` edge at which the transaction is
+taken, which is the first edge after the assertion, so on the present RTL
+two writes and two reads are taken at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -302,15 +316,19 @@ that launched it came first.
    * - ``core_rst_n``
      - write
      - ``OKAY`` if answered first, ``SLVERR`` or ``OKAY`` if taken first and
-       answered after, and the register zero in both cases; a write whose
-       address or data was taken after the reset is carried out; nothing is
-       taken while the core is in reset; an ``ID`` read in the first cycle
-       after the reset answered ``OKAY``
+       answered after, and the register zero in both cases; ``SLVERR`` and
+       the register zero if its last handshake came at the first ``axi_clk``
+       edge after the reset asserted; a write whose address or data was taken
+       after the reset is carried out; nothing else is taken while the core
+       is in reset; an ``ID`` read in the first cycle after the reset answered
+       ``OKAY``
    * - ``core_rst_n``
      - read
      - the right data if answered first, ``SLVERR`` or ``OKAY`` with the value
-       or zero if taken first, zero or the value of the write issued right
-       after the reset if taken after it
+       or zero if taken first, ``SLVERR`` with zero data if taken at the first
+       ``axi_clk`` edge after the reset asserted, zero or the value of the
+       write issued right after the reset if taken after it; nothing else is
+       taken while the core is in reset
 
 Transfer trials
 ---------------
@@ -319,7 +337,7 @@ These trials open ``resets,case=axi`` and can be run alone with
 ``+test=resets +case=transfer``. They look at the transfer between the AXI
 front end and the register file when one domain is reset while a
 transaction is still open, which the cycle-by-cycle steps of the table above
-do not reach. There are two kinds.
+do not reach. There are four kinds.
 
 In the first kind a write or a read of ``CHAN_CFG`` is answered ``OKAY`` and
 the bench holds ``bready`` or ``rready`` low, so the response waits. After 5
@@ -344,6 +362,27 @@ error lines give it. The same three transactions are also run with
 ``axi_clk`` running and the reset asserted 1.3 ns after the core falling
 edge before the next ``axi_clk`` rising edge (33.5 core cycles long), which
 makes 33 trials.
+
+The third kind stops ``core_clk`` through an AXI reset. In four trials the
+transfer is idle, the AXI reset asserts 1.3 ns after a core edge, and
+``core_clk`` stops at once or after 12 more core edges, when the core side
+has seen the reset. In 14 more, a write of ``CHAN_CFG`` or a read of ``ID``
+completes its handshakes at an ``axi_clk`` edge H, the AXI reset asserts
+1.3 ns after core edge 2, 3 or 4 counted from H (for the write) or 3 to 6
+(for the read), and ``core_clk`` stops from the next core edge on. The
+write is then up as a request, captured, or applied, and the read is
+anywhere in the register file's pipeline. The AXI reset lasts its 311 ns
+with ``axi_clk`` running, and ``core_clk`` restarts ten AXI cycles after
+its release. A second transaction, a write or a read of another
+``CHAN_CFG``, is presented in the first AXI cycle after the release.
+
+The fourth kind presents a transaction just before the first ``axi_clk``
+edge E1 after a core reset asserts. The reset asserts at the ``axi_clk``
+edge E0 before it, 1.3 ns after E0, 1.3 ns after the core edge between, or
+1.3 ns after the sampling instant before E1, and at that sampling instant
+the bench presents a write of ``CHAN_CFG``, a read of ``ID``, or the
+address or the data of a write alone, with the other half one AXI cycle
+later. That makes 16 trials, each with a 311 ns reset.
 
 .. list-table::
    :header-rows: 1
@@ -372,16 +411,38 @@ makes 33 trials.
      - the response launched by the second edge of the restarted
        ``axi_clk`` (the restart edge being the first), or within four core
        cycles of the reset with ``axi_clk`` running
+   * - AXI reset with ``core_clk`` stopped past its release, transfer idle
+     - every AXI ready low until ``core_clk`` restarts and the second
+       transaction taken only after the restart, then answered ``OKAY``, a
+       write applied and a read with the register's value
+   * - the same with a write or an ``ID`` read left in the transfer
+     - as above, with no ``bvalid`` or ``rvalid`` from the first
+       transaction and the second one answered with its own data; the first
+       write's register holds the old or the written value, and every other
+       ``CHAN_CFG`` is unchanged
+   * - write or ``ID`` read presented before E1
+     - taken at E1 and answered ``SLVERR`` (a read with zero data) within
+       four core edges of the reset; ``CHAN_CFG`` zero afterwards
+   * - address or data alone presented before E1
+     - that half taken at E1, the other half after the reset, then answered
+       ``OKAY`` and applied
+   * - any of the two above with the reset at E0
+     - as above, or taken after the reset and answered ``OKAY``, because the
+       readies may also fall at E0 itself
 
-The core reset asserts before the ``axi_clk`` edge at which the AXI side
-could raise its request, so the core side cannot have completed the
-transaction, and ``SLVERR`` is the only response that the interface allows
-here. Every trial also checks every ``CHAN_CFG``, and makes an access in the
-first AXI cycle after each reset, or after the restart edge of a stopped
-``axi_clk``: a read of the register under test in a write trial and a write
-of another ``CHAN_CFG`` in a read trial, which must be answered ``OKAY``
-with the right data. No check depends on the cycle in which the AXI ready
-outputs fall at a core reset.
+In the second kind the core reset asserts before the ``axi_clk`` edge at
+which the AXI side could raise its request, so the core side cannot have
+completed the transaction, and ``SLVERR`` is the only response that the
+interface allows here. Every trial of the first two kinds also checks every
+``CHAN_CFG``, and makes an access in the first AXI cycle after each reset,
+or after the restart edge of a stopped ``axi_clk``: a read of the register
+under test in a write trial and a write of another ``CHAN_CFG`` in a read
+trial, which must be answered ``OKAY`` with the right data. The last two
+kinds check every ``CHAN_CFG`` after each trial. On the present RTL the
+write left in the transfer is applied when ``core_clk`` stopped after core
+edge 3 or 4 and not applied after core edge 2, and all eight complete
+transactions of the fourth kind are taken at E1, the four with the reset at
+E0 included.
 
 Idle phase
 ----------
@@ -424,7 +485,9 @@ concurrent assertions, armed once the first reset has acted:
 - every ``smpN_valid`` is low from the first edge after a core reset asserts,
 - ``ts_ready`` is low while ``ts_rst_n`` or ``core_rst_n`` is low,
 - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
-  ``axi_rst_n`` or ``core_rst_n`` is low,
+  ``axi_rst_n`` is low, and while ``core_rst_n`` is low once an ``axi_clk``
+  rising edge has come after its assertion (an edge at the moment of the
+  assertion does not count),
 - ``axi_bvalid`` and ``axi_rvalid`` are low while ``axi_rst_n`` is low,
 - a response held by ``bready`` or ``rready`` keeps its valid, response and
   data.
@@ -537,7 +600,9 @@ Results
 -------
 
 The figures below are from a sign-off run of the bench (``signoff run --only
-lock,design,bench``) on the present RTL, where the bench passes every run.
+lock,design,bench``) on the present RTL, with the readies that fall at the
+first ``axi_clk`` edge of a core reset and the link handshake after an AXI
+reset. The bench passes every run.
 
 .. list-table::
    :header-rows: 1
@@ -546,10 +611,10 @@ lock,design,bench``) on the present RTL, where the bench passes every run.
      - cycles
      - result
    * - ``workload``
-     - 18,696
+     - 18,700
      - pass, 1,000 pairs per 1,000 cycles on every port
    * - ``load``
-     - 10,527
+     - 10,529
      - pass
    * - ``idle``
      - 6,171
@@ -558,7 +623,7 @@ lock,design,bench``) on the present RTL, where the bench passes every run.
      - 12,039
      - pass
    * - ``depth_change``
-     - 9,165
+     - 9,167
      - pass
    * - ``drain``
      - 21,268
@@ -567,26 +632,29 @@ lock,design,bench``) on the present RTL, where the bench passes every run.
      - 5,359
      - pass
    * - ``frame``
-     - 49,637
+     - 49,639
      - pass, 40,000 samples of channel 0
    * - ``resets,case=traffic``
-     - 10,057
+     - 10,065
      - pass
    * - ``resets,case=axi``
-     - 26,827
-     - pass, the 8 held-response and 33 stopped-clock transfer trials in its
-       first 12,341 cycles
+     - 34,904
+     - pass, the 8 held-response, 33 stopped-clock, 18 stopped-core and 16
+       first-edge transfer trials in its first 20,372 cycles, then 2 writes
+       and 2 reads of the core reset steps taken at the first ``axi_clk``
+       edge of the reset
    * - ``resets,case=ts``
      - 31,593
      - pass, all eight packets cut after their last beat were kept
    * - ``resets,case=start``
-     - 15,154
+     - 15,158
      - pass
 
-All twelve runs simulate in about 6.6 s (216,000 core cycles) in that run.
-``resets,case=ts`` also passes with ``+period_ns`` at 10.5, 11.111 and
-12.5 ns. The other runs were last run at 11.111 ns before the counter
-checks were added.
+All twelve runs simulate in about 7.7 s (224,592 core cycles) in that run.
+The cycles of ``resets,case=axi`` leave out the time in which ``core_clk``
+is stopped. ``resets,case=ts`` and ``resets,case=axi`` also pass with
+``+period_ns`` at 10.5, 11.111 and 12.5 ns. The other runs were last run at
+11.111 ns before the counter checks were added.
 
 To see the bench fail, we ran it on copies of the RTL with one edit each.
 
@@ -613,6 +681,17 @@ To see the bench fail, we ran it on copies of the RTL with one edit each.
        acts, and on its copy of the core reset held while ``axi_clk`` is
        stopped
      - ``resets,case=axi``
+   * - AXI readies held high one ``axi_clk`` edge longer after a core reset
+     - ``workload``, ``drain`` and every ``resets`` run, each at its first
+       core reset in traffic or in a transfer trial
+   * - AXI readies cleared at once by the core reset
+     - ``resets,case=axi``
+   * - a transaction taken at the first ``axi_clk`` edge of a core reset
+       carried out after the reset
+     - ``resets,case=axi``
+   * - the AXI side as it was before the link handshake, which takes new
+       transactions on its stale copy of the core side
+     - ``resets,case=axi``
 
 The feed edit first passed as well, because the channel simply went silent
 after its rebuild and no wrong sample was seen. The sample count rule of the
@@ -630,6 +709,29 @@ errors: each held write that a core reset had cleared came back after the
 AXI reset, the write at restart 3 was answered ``SLVERR`` and applied, and
 from restart 4 on the write was answered ``OKAY`` and applied and both
 reads ``OKAY``, all later than the second ``axi_clk`` edge.
+
+The readies held one edge longer fail the pin rule at the first core reset
+of each run (at 971 ns in ``resets,case=axi``). With the pin rule set to
+report and go on, that run also gives 26 errors. In 12 stopped-clock trials
+the first access after the restart is taken while the core side is still in
+reset and answered ``SLVERR``, which gives 18 errors with the ``CHAN_CFG``
+checks that follow, and in 8 first-edge trials the second half of the write
+is taken at the second edge of the reset. Readies cleared
+at once give 12 errors, all in the first-edge trials. With the reset before
+the sampling instant the transaction is taken only after the reset. With
+the reset after it, the bench sees a handshake that the slave has refused,
+no response comes, and the write channel stays blocked. The carried-out
+edit gives 16 errors, four in the core reset steps (``OKAY`` in place of
+``SLVERR`` at the first edge) and the rest in the first-edge trials, where
+the write also changes its register. The last edit is the RTL of the
+transfer before the link handshake. It fails with 90 errors. After an AXI
+reset with ``core_clk`` stopped it takes the next write three AXI cycles
+before the restart, with a ready high while the clock is stopped, and once
+the core side has seen the reset the channel hangs, so every later access
+is lost. Run without the four stopped-core trials with an idle transfer,
+the trials with a read left in the register file's pipeline answer the next
+``CHAN_CFG`` read with the ``ID`` value, and those with a write left in the
+transfer answer the next write ``OKAY`` without applying it.
 
 Mutants
 -------
@@ -731,8 +833,11 @@ these arguments), the others from zeros.
 A write held through an AXI reset alone would leave the same value if it
 were applied a second time, so the trial without a core reset cannot see a
 repeated write. The stopped-clock transfer trials stop ``axi_clk`` only
-during a core reset. An AXI reset with ``core_clk`` stopped is not tried,
-because ``axi_clk`` is divided from ``core_clk`` and would stop as well.
+during a core reset, and the stopped-core trials stop ``core_clk`` only
+during an AXI reset, always ten AXI cycles past its release. The two
+clocks are never stopped together. The first-edge trials present a whole transaction or one half of a
+write before E1, but never the second half of a write whose first half was
+taken before the reset asserted.
 
 The stopped-clock trials of ``resets,case=ts`` always start ``ts_clk`` again
 in the cycle in which the core reset ends. A restart later than that, which
