@@ -768,8 +768,9 @@ the reference model (``tests/unit/top/vectors.py``).
      - AXI front end, register file, counters
      - every register, ``DECERR`` and ``SLVERR`` rules, write strobes, a
        write and a read in one cycle, each reset alone at every half core
-       cycle of a write and of a read, both resets in a write, the first
-       access after each reset
+       cycle of a write and of a read, a write, half a write or a read
+       presented around the first ``axi_clk`` edge of a core reset, both
+       resets in a write, the first access after each reset
    * - ``tb_feed``
      - two symbol feeds on one buffer port
      - symbol streams against the model, rewind inside a buffered and a null
