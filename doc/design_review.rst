@@ -358,7 +358,7 @@ worked each reset alone and both together at every half core cycle of a
 write and of a read, ``axi_clk`` stopped through a core reset and restarted
 at each core edge of the first cycles after the release, ``core_clk``
 stopped through an AXI reset, and random start states, in a simulation of
-the AXI front end and the register file. It found rows T4 to T7 in the
+the AXI front end and the register file. It found rows A4 to A7 in the
 first version of the change.
 
 .. list-table::
@@ -370,7 +370,7 @@ first version of the change.
      - severity
      - fix
      - covered by
-   * - T1
+   * - A1
      - A write to ``CHAN_CFG`` is answered and ``bready`` held low. A core
        reset clears the register, then an AXI reset drops ``bvalid`` at
        once while the full flags wait two edges for the transfer reset. In
@@ -382,7 +382,7 @@ first version of the change.
        without the asynchronous clear.
      - bench run ``resets`` case ``axi``, transfer trials with a held
        response
-   * - T2
+   * - A2
      - A reset falls inside the setup window of the edge at which the
        master presents AW or W. The address, data and full flags all load
        on the handshake, so a mixed address is captured and carried out
@@ -390,9 +390,9 @@ first version of the change.
      - serious
      - The address and data registers load whenever their full flag is
        clear, so only the full flags depend on the readies, and the readies
-       no longer fall between edges at a core reset (row T6).
+       no longer fall between edges at a core reset (row A6).
      - by reading; a simulation without delays cannot show it
-   * - T3
+   * - A3
      - ``axi_clk`` stops through a core reset. The AXI side's copy of the
        core reset, sampled only on ``axi_clk``, still shows the core side
        up at the restart, so a request rises, the core side takes it and
@@ -403,7 +403,7 @@ first version of the change.
        answered ``SLVERR``. The core side takes a request only after it has
        seen it low since its reset.
      - bench run ``resets`` case ``axi``, stopped-clock transfer trials
-   * - T4
+   * - A4
      - ``core_clk`` stops during an AXI reset and stays stopped after it.
        The AXI side takes a new write on its stale copy of the core side,
        and the core side, which cleared its armed flag during the reset,
@@ -412,15 +412,15 @@ first version of the change.
      - The link handshake: after its reset the AXI side takes nothing until
        the core side has shown it down and up again through ``axi_up``.
      - bench run ``resets`` case ``axi``, stopped ``core_clk`` trials
-   * - T5
-     - As T4, but the core side holds a captured write or a read in its
+   * - A5
+     - As A4, but the core side holds a captured write or a read in its
        pipeline when its clock stops. The next transaction gets the old
        one's answer.
      - serious
-     - The link handshake of row T4 lets the core side finish the old
+     - The link handshake of row A4 lets the core side finish the old
        transfer before a new one starts.
      - bench run ``resets`` case ``axi``, stopped ``core_clk`` trials
-   * - T6
+   * - A6
      - The readies fell at once with a core reset. The fall reaches the
        master several nanoseconds later, so in that part of every AXI cycle
        the master sees a handshake that the block refused, and the write
@@ -431,7 +431,7 @@ first version of the change.
        one taken before the reset. The interface says so.
      - bench run ``resets`` case ``axi`` (the outcome at that edge); the
        late fall itself by reading
-   * - T7
+   * - A7
      - ``front_up`` and ``core_up`` take an asynchronous clear that is not
        a port's, against the plan's rule that every change on the transfer
        paths is timed. Their clear reaches the requests and the readies

@@ -23,7 +23,7 @@ core side held when its clock stopped; and readies that fell between edges
 at a core reset reached the master several nanoseconds late, so the two
 could disagree on a handshake. The second change (dad9891) adds the link
 handshake (``front_linked``, ``echo`` and the core's ``axi_up``) and moves
-the readies' core reset onto the clock. Design review rows T1 to T7 list
+the readies' core reset onto the clock. Design review rows A1 to A7 list
 them all.
 
 Bench
@@ -100,8 +100,8 @@ Not checked
 
 * Metastability at the asynchronous clears of ``front_up`` and
   ``core_up``. A reset exactly at an edge is only seen in the simulator's
-  order of events, and the clear arcs are not timed (design review row T7).
-* The mixed address of a reset inside a setup window (row T2), which a
+  order of events, and the clear arcs are not timed (design review row A7).
+* The mixed address of a reset inside a setup window (row A2), which a
   simulation without delays cannot show. It rests on reading.
 * An AXI reset with ``core_clk`` stopped and ``axi_clk`` running appears in
   the trials, but both clocks stopped at once does not.
