@@ -196,7 +196,54 @@ if {$pass eq "setup"} {
 # rounds at most. The figures of the last round are what the fresh
 # extraction of the pass's route (flow/qam_bank/eco_report.tcl) is set
 # against.
+# Drivers over their capacitance limit
+# A net that the setup pass touches is routed again, and in dev21 one came
+# out a quarter longer than before: a register's output across the spine to
+# its port buffer, 304 fF against the limit of 300 fF at sign-off, because
+# the pass had resized another register on the same net. The hold pass
+# reads the setup pass's own extraction, so every driver over its limit
+# there goes one drive strength up before the hold repair, and its nets are
+# routed again with the pass's other changes.
+proc upsize_capacitance_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set upsized 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name for its capacitance violation"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+      error "eco: no drive strength in $master of $name"
+    }
+    set stronger ""
+    foreach next {2 4 8 16} {
+      if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
+        set stronger $family$next
+        break
+      }
+    }
+    if {$stronger eq ""} {
+      puts "eco: no stronger cell than $master for $name, left to sign-off"
+      continue
+    }
+    replace_cell [$inst getName] $stronger
+    puts "eco: $name $master to $stronger for its capacitance"
+    incr upsized
+  }
+  puts "eco: $upsized drivers upsized for capacitance"
+}
+
 if {$pass eq "hold"} {
+  upsize_capacitance_drivers
   est::estimate_parasitics_cmd detailed_routing ""
 }
 set side [expr {$pass eq "setup" ? "max" : "min"}]
