@@ -1115,6 +1115,16 @@
   // edge, counted from the handshake edge
   localparam int RELEASE_EDGE = 35;
 
+  // Trials with the request up, in core edges counted from H. The request
+  // rises at REQUEST_EDGE and the core side answers a write or a read that
+  // many edges later. The core reset asserts before the answer and lasts
+  // HELD_EDGES core cycles.
+  localparam int CUT_BEFORE_REQUEST = 0;
+  localparam int REQUEST_EDGE = 2;
+  localparam int WRITE_ANSWER = 2;
+  localparam int READ_ANSWER = 4;
+  localparam int HELD_EDGES = 34;
+
   function automatic int between(int low, int high);
     return low + pick(high - low + 1);
   endfunction
@@ -1332,11 +1342,12 @@
   endtask
 
   // A write or read is taken at axi_clk edge H, and the core reset asserts
-  // before the next axi_clk edge. axi_clk stops with it and rises again at
-  // the given core edge after the release, or runs on. The transaction must
-  // be answered SLVERR, a read with zero data, and leave CHAN_CFG as the
-  // reset left it.
-  task automatic stopped_clock_trial(int kind, int restart, int target);
+  // before the next axi_clk edge, or after core edge cut_edge when the
+  // request is already up. axi_clk stops with it and rises again at the
+  // given core edge after the release, or runs on. The transaction must be
+  // answered SLVERR, a read with zero data, and leave CHAN_CFG as the reset
+  // left it.
+  task automatic stopped_clock_trial(int kind, int cut_edge, int restart, int target);
     string       trial;
     string       clock;
     logic [11:0] address;
@@ -1355,6 +1366,7 @@
     longint      taken_edge;
     longint      launch_edge;
     longint      reset_edge;
+    longint      release_edge;
     longint      restart_edge;
     int          other;
 
@@ -1365,6 +1377,9 @@
       clock = "axi_clk running";
     end else begin
       clock = $sformatf("axi_clk restarted %0d core edges after the release", restart);
+    end
+    if (cut_edge != CUT_BEFORE_REQUEST) begin
+      clock = $sformatf("request up, core reset after core edge %0d from the handshake, %s", cut_edge, clock);
     end
     case (kind)
       TRANSFER_WRITE: trial = $sformatf("write of %h to CHAN_CFG[%0d], %s", value, target, clock);
@@ -1401,8 +1416,9 @@
       watch_response(kind == TRANSFER_WRITE, answered, response, data, launch_edge);
       begin
 
-        // Core reset half a core cycle after H with axi_clk stopped, or
-        // after the probe before the next edge with axi_clk running
+        // Core reset half a core cycle after H with axi_clk stopped, after
+        // the probe before the next edge with axi_clk running, or after core
+        // edge cut_edge with the request up
         if (restart == RESTART_NONE) begin
           @(posedge axi_probe);
         end else begin
@@ -1411,16 +1427,22 @@
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
         axi_arvalid = 1'b0;
+        while (core_edges < taken_edge + cut_edge) @(posedge core_clk);
         #(1.3);
         core_rst_n = 1'b0;
         core_reset_bookkeeping();
         reset_edge = core_edges;
-        restart_edge = taken_edge + RELEASE_EDGE + 1 + restart;
+        if (cut_edge == CUT_BEFORE_REQUEST) begin
+          release_edge = taken_edge + RELEASE_EDGE;
+        end else begin
+          release_edge = reset_edge + HELD_EDGES;
+        end
+        restart_edge = release_edge + 1 + restart;
         if (restart != RESTART_NONE) begin
           axi_restart_edge = restart_edge;
           axi_stopped = 1'b1;
         end
-        while (core_edges < taken_edge + RELEASE_EDGE) @(posedge core_clk);
+        while (core_edges < release_edge) @(posedge core_clk);
         #(1.3);
         core_rst_n = 1'b1;
         while (axi_stopped) @(posedge core_clk);
@@ -1810,8 +1832,10 @@
 
   task automatic transfer_trials();
     int restarts [$];
+    int late_restarts [$] = '{0, 5, 8, RESTART_LATE};
     int errors_before;
     int trial;
+    int request_trials;
     int link;
     int edge_trials;
     int taken_first;
@@ -1843,10 +1867,25 @@
     trial = 0;
     foreach (restarts[r]) begin
       for (int kind = TRANSFER_WRITE; kind <= TRANSFER_READ_ID; kind++) begin
-        stopped_clock_trial(kind, restarts[r], (5 * trial + 1) % CHANNELS);
+        stopped_clock_trial(kind, CUT_BEFORE_REQUEST, restarts[r], (5 * trial + 1) % CHANNELS);
         trial++;
       end
     end
+
+    // The same with the request already up, so the core side must not take
+    // it after its reset
+    request_trials = 0;
+    foreach (late_restarts[r]) begin
+      for (int cut = REQUEST_EDGE; cut < REQUEST_EDGE + WRITE_ANSWER; cut++) begin
+        stopped_clock_trial(TRANSFER_WRITE, cut, late_restarts[r], (5 * request_trials + 4) % CHANNELS);
+        request_trials++;
+      end
+      for (int cut = REQUEST_EDGE; cut < REQUEST_EDGE + READ_ANSWER; cut++) begin
+        stopped_clock_trial(TRANSFER_READ_ID, cut, late_restarts[r], (5 * request_trials + 4) % CHANNELS);
+        request_trials++;
+      end
+    end
+
     // core_clk stopped through an AXI reset, with nothing, a write or a read
     // of ID left in the transfer
     preset_config();
@@ -1884,8 +1923,8 @@
     end
 
     if (failures == errors_before) begin
-      note($sformatf("transfer trials: 8 held responses, %0d stopped-clock trials, %0d stopped-core trials and %0d first-edge trials (%0d complete at that edge) as expected",
-                     trial, link, edge_trials, taken_first));
+      note($sformatf("transfer trials: 8 held responses, %0d stopped-clock trials (%0d with the request up), %0d stopped-core trials and %0d first-edge trials (%0d complete at that edge) as expected",
+                     trial + request_trials, request_trials, link, edge_trials, taken_first));
     end
   endtask
 
