@@ -363,6 +363,16 @@ error lines give it. The same three transactions are also run with
 edge before the next ``axi_clk`` rising edge (33.5 core cycles long), which
 makes 33 trials.
 
+In 24 more trials of the second kind the request is already up when the
+core reset asserts. The AXI side raises it at core edge 2 counted from H,
+and the core side captures it at edge 3 and answers a write at edge 4 and a
+read at edge 6. The reset asserts 1.3 ns after core edge 2 or 3 for a write
+of ``CHAN_CFG`` and after core edge 2, 3, 4 or 5 for a read of ``ID``, and
+``axi_clk`` stops with it as above. The reset lasts 34 core cycles, and
+``axi_clk`` restarts 0, 5, 8 or 40 core edges after the release. The core
+side must not take the request after its reset, because the AXI side raised
+it before it could see the reset.
+
 The third kind stops ``core_clk`` through an AXI reset. In four trials the
 transfer is idle, the AXI reset asserts 1.3 ns after a core edge, and
 ``core_clk`` stops at once or after 12 more core edges, when the core side
@@ -411,6 +421,9 @@ later. That makes 16 trials, each with a 311 ns reset.
      - the response launched by the second edge of the restarted
        ``axi_clk`` (the restart edge being the first), or within four core
        cycles of the reset with ``axi_clk`` running
+   * - write or ``ID`` read with its request up at the core reset
+     - as the three rows above with ``axi_clk`` stopped, whatever the
+       restart
    * - AXI reset with ``core_clk`` stopped past its release, transfer idle
      - every AXI ready low until ``core_clk`` restarts and the second
        transaction taken only after the restart, then answered ``OKAY``, a
@@ -430,11 +443,14 @@ later. That makes 16 trials, each with a 311 ns reset.
      - as above, or taken after the reset and answered ``OKAY``, because the
        readies may also fall at E0 itself
 
-In the second kind the core reset asserts before the ``axi_clk`` edge at
-which the AXI side could raise its request, so the core side cannot have
-completed the transaction, and ``SLVERR`` is the only response that the
-interface allows here. Every trial of the first two kinds also checks every
-``CHAN_CFG``, and makes an access in the first AXI cycle after each reset,
+In the first 33 trials of the second kind the core reset asserts before the
+``axi_clk`` edge at which the AXI side could raise its request, so the core
+side cannot have completed the transaction. In the other 24 it asserts
+before the core side answers, and the interface requires ``SLVERR`` when
+``axi_clk`` stops through a core reset. ``SLVERR`` is therefore the only
+response that the interface allows in this kind. Every trial of the first
+two kinds also checks every ``CHAN_CFG``, and makes an access in the first
+AXI cycle after each reset,
 or after the restart edge of a stopped ``axi_clk``: a read of the register
 under test in a write trial and a write of another ``CHAN_CFG`` in a read
 trial, which must be answered ``OKAY`` with the right data. The last two
@@ -581,9 +597,9 @@ description.
    * - the ``OKAY`` window after a core reset
      - any transaction taken before the reset and answered after it may be
        ``OKAY`` or ``SLVERR``, because the bench cannot see when the core side
-       completed it, except in the transfer trials, where the reset asserts
-       before the AXI side can raise its request and only ``SLVERR`` is
-       accepted
+       completed it, except in the second kind of transfer trials, where
+       the reset asserts before the core side can have answered and only
+       ``SLVERR`` is accepted
    * - responses during an AXI reset
      - ``bvalid`` and ``rvalid`` are low, as AXI requires, and an interrupted
        transaction gets no response
@@ -638,11 +654,11 @@ reset. The bench passes every run.
      - 10,065
      - pass
    * - ``resets,case=axi``
-     - 34,904
-     - pass, the 8 held-response, 33 stopped-clock, 18 stopped-core and 16
-       first-edge transfer trials in its first 20,372 cycles, then 2 writes
-       and 2 reads of the core reset steps taken at the first ``axi_clk``
-       edge of the reset
+     - 41,458
+     - pass, the 8 held-response, 57 stopped-clock (24 with the request up),
+       18 stopped-core and 16 first-edge transfer trials in its first 26,926
+       cycles, then 2 writes and 2 reads of the core reset steps taken at the
+       first ``axi_clk`` edge of the reset
    * - ``resets,case=ts``
      - 31,593
      - pass, all eight packets cut after their last beat were kept
@@ -650,7 +666,7 @@ reset. The bench passes every run.
      - 15,158
      - pass
 
-All twelve runs simulate in about 7.7 s (224,592 core cycles) in that run.
+All twelve runs simulate in about 4.8 s (231,146 core cycles) in that run.
 The cycles of ``resets,case=axi`` leave out the time in which ``core_clk``
 is stopped. ``resets,case=ts`` and ``resets,case=axi`` also pass with
 ``+period_ns`` at 10.5, 11.111 and 12.5 ns. The other runs were last run at
@@ -691,6 +707,9 @@ To see the bench fail, we ran it on copies of the RTL with one edit each.
      - ``resets,case=axi``
    * - the AXI side as it was before the link handshake, which takes new
        transactions on its stale copy of the core side
+     - ``resets,case=axi``
+   * - the core side taking a request as soon as the link is up, without
+       having seen it low since its reset
      - ``resets,case=axi``
 
 The feed edit first passed as well, because the channel simply went silent
@@ -733,14 +752,43 @@ the trials with a read left in the register file's pipeline answer the next
 ``CHAN_CFG`` read with the ``ID`` value, and those with a write left in the
 transfer answer the next write ``OKAY`` without applying it.
 
+The edit to the core side sets ``write_armed`` and ``read_armed`` as soon as
+the link is up. It passed every run until the trials with the request up
+were added, because every other trial asserts the core reset before the
+request rises or keeps ``axi_clk`` running through it. It now gives 32
+errors, all in those trials. The core side takes the old request a few
+cycles after its reset. At restart 5 the write is answered ``SLVERR`` but applied, and from
+restart 8 on it is answered ``OKAY`` at the restart edge and applied, while
+the ``ID`` read is answered ``OKAY`` with the ``ID`` value. At restart 0 the
+request falls before the core side is out of reset, so nothing shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - restart
+     - write, reset after core edge 2 or 3
+     - ``ID`` read, reset after core edge 2 to 5
+   * - 0
+     - pass
+     - pass
+   * - 5
+     - ``SLVERR``, register written
+     - pass
+   * - 8
+     - ``OKAY`` at the restart edge, register written
+     - ``OKAY`` with the ``ID`` value
+   * - 40
+     - ``OKAY`` at the restart edge, register written
+     - ``OKAY`` with the ``ID`` value at the restart edge
+
 Mutants
 -------
 
 The mutants check of ``signoff`` draws 30 mutants over all modules of a
 level and 20 more in its control logic, and the benches must catch 26 and 14
-of them. The block's draw covers the quads' RTL as well. The figures are
-those of the release 1.1 run, whose RTL and benches are those of
-make-signoff-7, which drew the same mutants with the same outcome.
+of them. The block's draw covers the quads' RTL as well. The release 1.1
+run used the RTL and benches of make-signoff-7, which drew the same mutants
+with the same outcome.
 
 .. list-table::
    :header-rows: 1
@@ -761,11 +809,23 @@ make-signoff-7, which drew the same mutants with the same outcome.
      - mutants-s6, the same draw on the bench without the idle trials
      - 26 of 30
      - 19 of 20
+   * - ``qam_bank``
+     - the present RTL and bench
+     - 27 of 30
+     - 19 of 20
 
 The feed gate's ``|active`` term held at 1 survived mutants-s6 and is
-caught since then by the idle trials of ``drain``. The quad's survivors are
-a coder's block register bit held low while its channel is not live
-(mutant 8), the sample rounding's limit select inverted (12), the
+caught since then by the idle trials of ``drain``. On the present RTL the
+draw of the block has control mutant 105, ``~read_request`` held low in
+``read_armed`` of the register file, so that the core side takes a read
+request that is already up when its reset ends. It survived until the
+trials with the request up were added and now fails ``resets,case=axi``
+with 12 errors, in the eight ``ID`` reads restarted 8 or 40 core edges after
+the release. The block's other survivors are those of release 1.1.
+
+The quad's survivors are a coder's block register bit held low while its
+channel is not live (mutant 8), the sample rounding's limit select inverted
+(12), the
 interleaver's ``lookup_base_lane`` without reset (29) and one framer chunk
 term held low (32), and in control logic a bit of the drain counter (106).
 The review draws of the release 1.1 run with ``--seed 12``, made as
@@ -837,7 +897,10 @@ during a core reset, and the stopped-core trials stop ``core_clk`` only
 during an AXI reset, always ten AXI cycles past its release. The two
 clocks are never stopped together. The first-edge trials present a whole transaction or one half of a
 write before E1, but never the second half of a write whose first half was
-taken before the reset asserted.
+taken before the reset asserted. A request that is already up when the core
+reset asserts is tried only with ``axi_clk`` stopped. With the clock
+running, where the interface also allows ``OKAY``, it is reached only by
+the core reset steps of ``resets,case=axi``.
 
 The stopped-clock trials of ``resets,case=ts`` always start ``ts_clk`` again
 in the cycle in which the core reset ends. A restart later than that, which
