@@ -7,7 +7,7 @@ all with ideal clocks until a clock tree is built and on sign-off's
 extraction once routed. Area is the standard-cell area without fill at the
 stage reached. The records of this page's runs are the files beside it.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from
-``make signoff``, and the copy here holds the release 1.1 run's figures of
+``make signoff``, and the copy here holds the release 1.2 run's figures of
 both levels.
 
 .. list-table::
@@ -383,3 +383,43 @@ both levels.
      - 0
      - 0
      - 554,149
+   * - release-1.2, dev21
+     - qam_bank
+     - dad9891 (from synthesis, six threads, on a quad routed from 566ae9b)
+     - finished, sign-off's layout and timing checks, electrical fails (one pin at 304.1 fF)
+     - +0.371
+     - 0
+     - +0.063
+     - 0
+     - 0 (router)
+     - 552,630
+   * - release-1.2, dev21b
+     - qam_bank
+     - b6f3169 (dev21's route ECO hold pass again)
+     - route ECO hold pass and its extraction, no capacitance violation
+     - +0.372 (ECO extraction)
+     - 0
+     - +0.058 (ECO extraction)
+     - 0
+     - 0 (router)
+     - not read
+   * - release-1.2, qam_quad
+     - qam_quad
+     - b6f3169 (flow stages built at 52bcd20, the same quad inputs)
+     - sign-off, PASS (release run PASS)
+     - +0.381
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 453,326
+   * - release-1.2
+     - qam_bank
+     - b6f3169
+     - sign-off, PASS (release run PASS)
+     - +0.372
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 552,641

@@ -56,6 +56,19 @@ one more edge (the pin rule stops six runs), a transfer taken at the first
 edge of a core reset carried out after it (16 errors), and readies cleared
 at once by the core reset (12 errors).
 
+The block's mutant draw in run release-1.2 left one new survivor in
+control logic, 105: the core side's ``read_armed`` set without seeing the
+request low. No trial had the request already up when a core reset came
+with ``axi_clk`` stopped. Commit fe0e44c adds 24 such trials (a write and
+an ``ID`` read, the reset after two to five core edges from the handshake,
+``axi_clk`` restarted 0, 5, 8 or 40 core edges after the release). A copy
+of the RTL with both armed flags held set gave 32 errors in them, for
+example ``read of ID, request up, core reset after core edge 5 from the
+handshake, axi_clk restarted 40 core edges after the release: answered
+OKAY with 4a383342, expected SLVERR with zero data``. On the RTL all twelve
+runs pass, and the block's draw catches 27 of 30 and 19 of 20 in control
+logic, with survivors 0, 21, 29 and 97 as in release 1.1.
+
 Review simulations
 ------------------
 
