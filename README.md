@@ -12,16 +12,47 @@ polyphase interpolator. An outside channel combiner pulls 16-bit I/Q samples
 from each quad, four samples per symbol. A sky130hd build of the same RTL is
 kept as the reference.
 
-![routed qam_bank, release 1.1](runs/qam_bank_routed.png)
+![routed qam_bank, release 1.2](runs/qam_bank_routed.png)
 
-Both levels are **signed off** in release 1.1 (section Release 1.1 below).
-Its run, release-1.1, is one `make signoff` from a clean clone of commit
-27cadee, then `signoff run --release` on both levels, `make views` and a
-`--seed 12` mutant draw per level in the same clone (record:
-`runs/release-1.1.rst`). `qam_quad` and `qam_bank` give SIGNOFF PASS, with
-and without `--release`, and every own check of the project passes.
-`signoff/pending` is empty. Release 1.0 (commit d3ebd61) signed off the
-quad only and is kept below as history.
+Both levels are **signed off** in release 1.2 (section Release 1.2 below).
+Its run, release-1.2, is one `make signoff` of commit b6f3169, then
+`signoff run --release` on both levels, `make views` and a `--seed 12`
+mutant draw per level in the same clone (record: `runs/release-1.2.rst`).
+`qam_quad` and `qam_bank` give SIGNOFF PASS, with and without
+`--release`, and every own check of the project passes. `signoff/pending`
+is empty. Releases 1.1 (commit f696945) and 1.0 (commit d3ebd61) are kept
+below as history.
+
+### Since release 1.1
+
+Release 1.2 mends the AXI-to-core transfer, whose handshake could act on a
+flag that a reset of one domain had changed on one side only (record
+`runs/transfer-1.rst`, design review rows A1 to A7):
+
+* An AXI reset no longer starts an answered write again. A transaction
+  left open by a core reset is answered `SLVERR` and never reaches the core
+  side afterwards, also when `axi_clk` stops through the core reset. After
+  an AXI reset, no transaction is taken until the core side has seen the
+  reset, so a stopped `core_clk` can neither hang the channel nor give one
+  transaction another's answer. The readies fall at the first `axi_clk`
+  edge after a core reset instead of between edges, so the master and the
+  block always see the same handshake. The interface's reset table and
+  the specification state the outcomes, and the transfer latency is
+  unchanged.
+* The bench's `resets,case=axi` run opens with transfer trials: responses
+  held through a core and an AXI reset, `axi_clk` stopped through a core
+  reset and restarted at each of the first core edges after it,
+  `core_clk` stopped through an AXI reset, and transfers presented at the
+  first `axi_clk` edge of a core reset. The first set of them gave 56
+  errors on release 1.1's RTL.
+* The route ECO's hold pass first takes every driver over its
+  capacitance limit one drive strength up, after development run dev21
+  read 304.1 fF against 300 fF at a register whose net the setup pass had
+  routed again.
+* Six corrections to the documents: answers cut by a disable and by a
+  configuration change (and which `UNDERRUN` counts), when a write is
+  applied and a read samples, the interpolator's headroom from the
+  TAPS = 10 tables, the `ts_clk` range and the TS reset after power-up.
 
 ### Since release 1.0
 
@@ -65,6 +96,8 @@ make-signoff-7 and release-1.1):
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
+| release-1.2 (b6f3169) | PASS: setup +0.381 ns, hold +0.018 ns, 28 checks pass (release run PASS, 30) | PASS: setup +0.372 ns, hold +0.058 ns, 30 checks pass (release run PASS, 31) | all nine pass: clock tree (skew 0.728 ns, AXI pairs within 0.068 ns), flat timing (setup +0.372 ns, hold +0.018 ns), idle power (11.19%), EM, IR split, outline, scan shift, four-state, reference |
+| dev21 (dad9891, block only) | not run (quad of another clone) | layout and timing checks only: electrical fails, one pin at 304.1 fF against 300 fF; setup +0.371 ns, hold +0.063 ns | not run |
 | release-1.1 (27cadee; release 1.1 is f696945) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | PASS: setup +0.868 ns, hold +0.035 ns, 30 checks pass (release run PASS) | all nine pass: clock tree (skew 0.558 ns, AXI pairs within 0.075 ns), flat timing (setup +0.381 ns, hold +0.018 ns), idle power (11.33%), EM, IR split, outline, scan shift, four-state, reference |
 | make-signoff-7 (2294984, first release 1.1 attempt) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | FAIL: setup +0.640 ns, hold +0.060 ns; electrical (`test_mode` slew 4.48 ns) and clocks (core port skew 0.525 ns) fail; release run also fails record | clock tree fails (skew 1.51 ns, AXI pair 0.335 ns); flat timing (setup +0.381 ns, hold +0.018 ns), EM, IR split, outline, scan shift, four-state, idle power (10.97%) and reference pass |
 | make-signoff-6 (1bfeb56) | stopped in the block's route ECO once dev13 had shown its misses | | |
@@ -76,37 +109,37 @@ make-signoff-7 and release-1.1):
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
-made it. All come from release-1.1, the `make signoff` of commit 27cadee
-from which release 1.1 (f696945) was cut, unless a row says otherwise.
-Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
-corner (1.32 V, -40 C) for hold, with 5% OCV derates and the
-specification's uncertainty, on sign-off's own extraction.
+made it. All come from release-1.2, the `make signoff` of commit b6f3169
+from which release 1.2 was cut, unless a row says otherwise. Timing is at
+the slow corner (1.08 V, 125 C) for setup and at the fast corner (1.32 V,
+-40 C) for hold, with 5% OCV derates and the specification's uncertainty,
+on sign-off's own extraction.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | release-1.1, 27cadee | met |
-| core clock, block | 103 MHz, setup and hold at every corner | setup +0.868 ns, hold +0.035 ns, by the quads' views | release-1.1, 27cadee | met |
-| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.381 ns (inside the quads), hold +0.018 ns; slow-corner hold +0.193 ns | release-1.1, 27cadee | met |
-| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.558 ns at the slow corner (0.294 typical, 0.215 fast), insertion 3.85 to 4.40 ns (16,712 sinks); quad pins at 1.74 to 1.77 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0) | release-1.1, 27cadee | met |
-| AXI and core trees | within 0.3 ns at the AXI front end | +0.038 to +0.075 ns at the slow corner, -0.008 to +0.024 typical, -0.035 to -0.006 fast | release-1.1, 27cadee | met |
-| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | release-1.1, 27cadee | met |
-| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | release-1.1, 27cadee | met on RTL and gates |
-| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | release-1.1, 27cadee | met |
-| idle power | at most 15% of full 256-QAM load, standard cells | 11.33%: 19.22 against 169.55 mW of standard cells at the typical corner (clock group 10.55 mW idle) | release-1.1, 27cadee | met |
-| full-load power | none | block 189.8 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | release-1.1, 27cadee | |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.066%, 0.142% for a quad under the top | release-1.1, 27cadee | met |
-| DC electromigration | no grid segment over the technology's limit | worst segment at 0.207 of its limit (a top Metal1 rail, typical currents) | release-1.1, 27cadee | met |
-| quad utilization | 52% | 51.92% routed | release-1.1, 27cadee | met |
-| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | release-1.1, 27cadee | met |
-| quad size | about 17,000 cells | 24,413 synthesized | release-1.1, 27cadee | over plan |
-| top size | about 12,000 cells | 22,752 synthesized (quads as black boxes) | release-1.1, 27cadee | over plan |
-| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | release-1.1, 27cadee | met |
-| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | release-1.1, 27cadee | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20, block 27 of 30 and 19 of 20; with `--seed 12`, for information, quad 29 of 30 and 16 of 20, block 25 of 30 (one under the bar) and 16 of 20, with its nine survivors listed in the record | release-1.1, 27cadee | met |
-| coverage | 90% of lines and branches | both levels pass (block: 100% of lines, 99.6% of branches) | release-1.1, 27cadee | met |
-| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | release-1.1, 27cadee | met |
-| electrical | Liberty and SDC limits | both levels pass; the block's worst slew is 0.164 ns at a packet buffer data pin (limit 0.595 ns) | release-1.1, 27cadee | met |
-| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`; block PASS, 30 checks, and PASS with `--release` | release-1.1, 27cadee | met |
+| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | release-1.2, b6f3169 | met |
+| core clock, block | 103 MHz, setup and hold at every corner | setup +0.372 ns, hold +0.058 ns, by the quads' views | release-1.2, b6f3169 | met |
+| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.372 ns (in a symbol feed of the top), hold +0.018 ns (inside the quads); slow-corner hold +0.193 ns | release-1.2, b6f3169 | met |
+| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.728 ns at the slow corner (0.412 typical, 0.247 fast), insertion 3.67 to 4.40 ns (16,714 sinks); quad pins at 1.55 to 1.63 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0) | release-1.2, b6f3169 | met |
+| AXI and core trees | within 0.3 ns at the AXI front end | -0.016 to +0.012 ns at the slow corner, -0.058 to -0.038 typical, -0.068 to -0.050 fast | release-1.2, b6f3169 | met |
+| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | release-1.2, b6f3169 | met |
+| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | release-1.2, b6f3169 | met on RTL and gates |
+| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | release-1.2, b6f3169 | met |
+| idle power | at most 15% of full 256-QAM load, standard cells | 11.19%: 18.91 against 168.96 mW of standard cells at the typical corner (clock group 10.25 mW idle) | release-1.2, b6f3169 | met |
+| full-load power | none | block 189.2 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | release-1.2, b6f3169 | |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.059%, 0.135% for a quad under the top | release-1.2, b6f3169 | met |
+| DC electromigration | no grid segment over the technology's limit | worst segment at 0.235 of its limit (a top Metal1 rail, typical currents) | release-1.2, b6f3169 | met |
+| quad utilization | 52% | 51.92% routed | release-1.2, b6f3169 | met |
+| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | release-1.2, b6f3169 | met |
+| quad size | about 17,000 cells | 24,413 synthesized | release-1.2, b6f3169 | over plan |
+| top size | about 12,000 cells | 22,754 synthesized (quads as black boxes) | release-1.2, b6f3169 | over plan |
+| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | release-1.2, b6f3169 | met |
+| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | release-1.2, b6f3169 | met |
+| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20, block 27 of 30 and 18 of 20 (19 of 20 with the trials of fe0e44c, run transfer-1); with `--seed 12`, for information, quad 29 of 30 and 16 of 20, block 25 of 30 (one under the bar) and 15 of 20, with its survivors listed in the record | release-1.2, b6f3169 | met |
+| coverage | 90% of lines and branches | both levels pass (block: 100% of lines, 99.6% of branches) | release-1.2, b6f3169 | met |
+| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | release-1.2, b6f3169 | met |
+| electrical | Liberty and SDC limits | both levels pass | release-1.2, b6f3169 | met |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 28 checks (lock not applicable in the recorded run), and PASS with `--release`, 30 checks; block PASS, 30 checks, and PASS with `--release`, 31 checks | release-1.2, b6f3169 | met |
 
 `signoff/pending` is empty. The plan's `core_clk` trunk on TopMetal1 is
 built in buffered form: each quad clock pin has a branch of three buf_16
@@ -115,6 +148,34 @@ stages of its own from the tree's root, drawn round the packet buffers
 the quads' registers at the tree stage, and the route ECO brings the quad
 pins to the top's extracted mean (Block floorplan, sections Clock tree and
 Route ECO).
+
+## Release 1.2
+
+Release 1.2 is the commit that records its run (`runs/release-1.2.rst`):
+the flow and every sign-off ran at commit b6f3169, and the release commit
+adds that run's `runs/signoff.csv`, its records and pictures, and 24 bench
+trials (commit fe0e44c) written after the run for the one new mutant that
+its draw left (the core side's `read_armed` set without seeing the
+request low). The RTL and the flow are those of b6f3169. In a clone of
+52bcd20 the quad was built to GDS; the clone was then moved to b6f3169,
+whose quad inputs are the same, and `make signoff` ran from 14:25 to
+17:05 (six flow threads, four sign-off cores), followed by both release
+runs, `make views` and one `--seed 12` draw per level.
+
+| level | `make signoff` | `--release` |
+|---|---|---|
+| `qam_quad` | SIGNOFF PASS, 28 checks (lock not applicable, see the record) | SIGNOFF PASS, 30 checks |
+| `qam_bank` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+With the trials of fe0e44c the block's mutant draw catches 27 of 30 and
+19 of 20 in control logic, and the whole bench passes (run transfer-1 and
+the verification chapter). The hand-off views are built by `make views`
+from the run's routed databases and read back by their consumers. The
+quad's timing models follow the routed quad within 0.014 ns at every port
+and corner, the block's within 0.082 ns (hold at `scan_en` and setup at
+the scan inputs, slow corner). `doc/integration.rst` gives the block's
+figures for the chip, and the port record (`doc/port_record.rst`) the
+synthesized area of both kits from the same run.
 
 ## Release 1.1
 
@@ -137,10 +198,7 @@ netlists, SPEF and the SDC of each mode, for both levels) are built by
 consumers. Each timing model follows its routed level: the quad's within
 0.014 ns at every port and corner, the block's within 0.073 ns (at the
 scan inputs, slow corner) and within 0.036 ns at `test_mode`, whose
-difference was 0.58 ns while its net was unbuffered. `doc/integration.rst`
-gives the block's figures for the chip, and the port record
-(`doc/port_record.rst`) the synthesized area of both kits from the same
-run.
+difference was 0.58 ns while its net was unbuffered.
 
 ## Release 1.0
 
@@ -178,13 +236,15 @@ freeze from the routed area of that pass, as the specification derives them
 | `qam_quad` | 1,942.56 x 1,534.68 um, core 1,922.40 x 1,512.00 um (400 rows) | (451,310 + 1,055,785 um2) / 0.52 = 2.898 mm2 of core, with W = 1.5 H - 359.75 for the block's 3:2 |
 | `qam_bank` | 4,826.88 x 3,217.62 um, aspect 1.5001 | spine 840.96 um, mid channel 39.90 um, margins 50.40 um west and east, 54.18 um north and south |
 
-Two RTL changes have been made since, each for a reason from a report or a
-failing test, named in its commit. Both are in the top level only.
+Four RTL changes have been made since, each for a reason from a report or
+a failing test, named in its commit. All are in the top level only.
 
 | change | reason |
 |---|---|
 | clock gates for the 64 event counters (one per channel), `CHAN_CFG`, `MALFORMED` and the TS FIFO entries | the idle power check of make-signoff-2 gave 16.26% against 15%, with 4.5 mW in the ungated counters; this changes the plan's top gating (specification, Top level, section Clock gating; design review rows G1 to G8) |
 | TS flush handshake: the request synchronizer also clears on the core reset, and the core side raises a request only once the acknowledge is low | the bench run `resets,case=ts` lost or doubled a packet when `ts_clk` stopped through a core reset (design review row T1) |
+| packet writer staging: decoded entry kind, staging data loaded whenever the register is empty | the FIFO to packet writer path missed setup in make-signoff-5 (design review rows P1 to P3) |
+| AXI-to-core transfer: requests stopped at once by either reset, `SLVERR` for a transaction open at a core reset, a link handshake after an AXI reset, readies that take the core reset on the clock | a reset of one domain re-applied an answered write, could capture a mixed address, or answered `SLVERR` for an applied write (design review rows A1 to A7, run transfer-1) |
 
 ## Layout of the repository
 
@@ -229,8 +289,9 @@ block with the quad's GDS merged in, and the sky130 reference), runs
 `qam_bank`, runs the own
 checks on the result and prints a summary whose exit status is 0 only if
 both verdicts are PASS or OPEN and every failing own check has its row in
-`signoff/pending`. It takes about two and a half hours (release-1.1: 2 h 38 min)
-with six flow threads and four sign-off cores. It writes the figures of
+`signoff/pending`. It takes about three hours with six flow threads and four
+sign-off cores (release-1.1: 2 h 38 min; release-1.2: 40 min for the quad's
+flow, then 2 h 40 min for the rest). It writes the figures of
 both levels to `runs/signoff.csv`, which `signoff run --release` compares
 with the run it judges, so a release commits that file from its own `make
 signoff` before the release runs. Other targets:
