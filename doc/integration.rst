@@ -10,14 +10,15 @@ the views listed at the end. This page gives what the chip team needs to
 place, supply, clock and time the block. The behaviour at the ports is in
 the interface description (Interface of the modulator bank).
 
-Both levels are signed off in release 1.1 (commit f696945). Every figure
-below names the run that produced it. The release 1.1 run is one ``make
-signoff`` of commit 27cadee in a clean clone, with both ``--release`` runs
-and ``make views`` on its routed databases (records in ``runs/``,
-``runs/release-1.1.rst``): the quad and the block give SIGNOFF PASS with
-and without ``--release``, and every own check of the project passes. The
-views of this page were built from that run's routed databases. Figures
-that come from an earlier run say so.
+Both levels are signed off in release 1.2. Every figure below names the
+run that produced it. The release 1.2 run is one ``make signoff`` of commit
+b6f3169, with both ``--release`` runs and ``make views`` on its routed
+databases (records in ``runs/``, ``runs/release-1.2.rst``). Its quad flow
+stages were built from commit 52bcd20, whose quad inputs are those of
+b6f3169. The quad and the block give SIGNOFF PASS with and without
+``--release``, and every own check of the project passes. The views of this
+page were built from that run's routed databases. Figures that come from an
+earlier run say so.
 
 Outline and layers
 ------------------
@@ -64,7 +65,7 @@ interleave.
 
 Signal pins are 0.72 um deep and 0.20 um wide, and ``core_clk`` is a
 1.64 um square. The table below is generated from the routed block of
-the release 1.1 run by ``flow/views/pin_table.tcl`` (``make views-pins``),
+the release 1.2 run by ``flow/views/pin_table.tcl`` (``make views-pins``),
 because the block has 337 signal pins. Positions are the pin centres along the edge, ``y`` on the
 west and east edges and ``x`` on the south edge, and the bits are listed in
 the order in which they stand.
@@ -98,21 +99,21 @@ it no figure.
      - sum (limit 3%)
    * - ``VDD``
      - 0.078%
-     - 0.057%
-     - 0.135%
+     - 0.055%
+     - 0.133%
    * - ``VSS``
      - 0.076%
-     - 0.066%
-     - 0.142%
+     - 0.059%
+     - 0.135%
 
-These are the release 1.1 run's figures (the project's IR split check on the
+These are the release 1.2 run's figures (the project's IR split check on the
 sign-off IR runs of both levels), at the typical corner and the workload
 power. The sign-off IR run feeds each net over the whole length of its
 TopMetal2 pins, so it counts no drop along the straps themselves. Fed from
 the west and east edges alone, a strap of 11.7 ohm (0.0145 ohm per square
-over 4,826.88 um at 6 um) that carries one 63rd of the block's 189.8 mW
-(release 1.1, typical corner, 2.51 mA at 1.2 V) drops ``I x R / 8`` =
-3.7 mV, 0.31%, in its middle. That is an estimate with the current spread
+over 4,826.88 um at 6 um) that carries one 63rd of the block's 189.2 mW
+(release 1.2, typical corner, 2.50 mA at 1.2 V) drops ``I x R / 8`` =
+3.65 mV, 0.30%, in its middle. That is an estimate with the current spread
 evenly along the strap, and it stays within the top level's 1.0%.
 
 Clocks
@@ -146,7 +147,7 @@ register file are timed as ordinary paths. The block builds its ``axi_clk``
 tree to the ``core_clk`` arrival at the AXI front end, and any skew between
 the two pins adds to the offset in the last row below.
 
-Insertion delays from the pin, from the release 1.1 run at each corner:
+Insertion delays from the pin, from the release 1.2 run at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -155,31 +156,31 @@ Insertion delays from the pin, from the release 1.1 run at each corner:
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - ``core_clk``, all 16,712 sinks of the flat block, least to most
-     - 3.85 to 4.40
-     - 2.45 to 2.74
-     - 1.66 to 1.87
+   * - ``core_clk``, all 16,714 sinks of the flat block, least to most
+     - 3.67 to 4.40
+     - 2.31 to 2.73
+     - 1.57 to 1.82
    * - ``core_clk``, mean over the flat block
-     - 4.18
-     - 2.66
-     - 1.80
+     - 4.02
+     - 2.54
+     - 1.71
    * - ``core_clk``, skew over the flat block (limit 0.8)
-     - 0.56
-     - 0.29
-     - 0.22
+     - 0.73
+     - 0.41
+     - 0.25
    * - ``axi_clk``, mean over the top's port registers
-     - 3.80
-     - 2.43
-     - 1.67
+     - 3.84
+     - 2.46
+     - 1.69
    * - ``ts_clk``, mean over the top's port registers
-     - 1.73
-     - 1.09
-     - 0.72
+     - 1.83
+     - 1.14
+     - 0.76
    * - ``axi_clk`` against ``core_clk`` at the transfer registers, worst
        pair (limit 0.3)
-     - 0.08
      - 0.02
-     - 0.03
+     - 0.06
+     - 0.07
 
 The ``core_clk`` rows and the transfer pairs come from the project's clock
 tree check on the flat block (both levels' netlists and sign-off
@@ -408,7 +409,7 @@ removal included. The report is ``build/views/qam_bank_timing_model.txt``
 and ``build/views/qam_quad_timing_model.txt``. A positive difference means
 that the model asks more, or answers later, than the routed level.
 
-The figures below come from the release 1.1 run's ``make views``, on that
+The figures below come from the release 1.2 run's ``make views``, on that
 run's routed databases. Each cell gives the largest difference over all
 ports, in ns, and the port that shows it. The block's models were written
 with the quad models that the block was built with, those of the same run.
@@ -429,13 +430,13 @@ with the quad models that the block was built with, those of the same run.
      - -0.011 (``smp_chan[1]``)
      - -0.011 (``test_mode``)
    * - clock to output, latest
-     - +0.001 (``scan_out[0]``)
-     - +0.001 (``scan_out[0]``)
-     - +0.001 (``scan_out[0]``)
+     - +0.001 (``sts_live[0]``)
+     - +0.001 (``sts_live[2]``)
+     - +0.001 (``sts_underrun[1]``)
    * - clock to output, earliest
-     - +0.001 (``scan_out[0]``)
-     - +0.001 (``scan_out[0]``)
-     - +0.001 (``scan_out[0]``)
+     - +0.001 (``sts_live[3]``)
+     - +0.001 (``sts_live[2]``)
+     - +0.001 (``smp_i[2]``)
 
 .. list-table:: ``qam_bank``, block model against the routed block with the quads as their models
    :header-rows: 1
@@ -445,21 +446,21 @@ with the quad models that the block was built with, those of the same run.
      - typical
      - fast
    * - setup at inputs
-     - +0.073 (``scan_in[13]``)
-     - +0.045 (``test_mode``)
-     - +0.033 (``test_mode``)
+     - +0.079 (``scan_in[13]``)
+     - +0.043 (``scan_in[17]``)
+     - +0.019 (``smp2_req``)
    * - hold at inputs
-     - -0.073 (``scan_in[11]``)
-     - -0.052 (``test_mode``)
-     - -0.036 (``test_mode``)
+     - -0.082 (``scan_en``)
+     - -0.043 (``smp2_req``)
+     - -0.020 (``smp3_chan[1]``)
    * - clock to output, latest
-     - -0.043 (``smp0_q[15]``)
-     - -0.021 (``smp2_q[15]``)
-     - +0.016 (``axi_rdata[14]``)
+     - -0.050 (``smp0_q[15]``)
+     - -0.024 (``smp0_q[15]``)
+     - +0.027 (``ts_ready``)
    * - clock to output, earliest
-     - -0.045 (``scan_out[15]``)
-     - -0.022 (``scan_out[10]``)
-     - +0.014 (``axi_rdata[14]``)
+     - -0.050 (``scan_out[13]``)
+     - -0.024 (``scan_out[16]``)
+     - +0.025 (``ts_ready``)
 
 A few of the block's arcs at the slow corner, routed and modelled:
 
@@ -472,51 +473,52 @@ A few of the block's arcs at the slow corner, routed and modelled:
      - model (ns)
    * - ``smp0_req``
      - setup
-     - -1.861
-     - -1.794
+     - -1.732
+     - -1.663
    * - ``smp0_valid``
      - clock to output, latest
-     - 5.630
-     - 5.591
+     - 5.406
+     - 5.360
    * - ``axi_wdata[0]``
      - setup
-     - -2.055
-     - -2.051
+     - -2.262
+     - -2.261
    * - ``axi_rdata[0]``
      - clock to output, latest
-     - 5.762
-     - 5.787
+     - 5.597
+     - 5.621
    * - ``ts_data[0]``
      - setup
-     - 0.346
-     - 0.409
+     - 0.645
+     - 0.687
    * - ``ts_ready``
      - clock to output, latest
-     - 2.952
-     - 2.913
+     - 3.289
+     - 3.274
    * - ``core_rst_n``
      - setup
-     - 3.328
-     - 3.397
+     - 4.009
+     - 4.084
    * - ``test_mode``
      - setup
-     - 4.967
-     - 5.003
+     - 5.540
+     - 5.506
 
 The quad's model follows the routed quad within 0.014 ns at every port and
-corner. The block's model follows the routed block within 0.045 ns on every
-output and within 0.073 ns on every input, ``test_mode`` included, whose
+corner. The block's model follows the routed block within 0.050 ns on every
+output and within 0.082 ns on every input, ``test_mode`` included, whose
 difference was 0.58 ns in make-signoff-7 while its net was unbuffered. Its
-differences are mostly one offset: at the slow corner it asks a median of
-0.062 ns more setup and 0.067 ns less hold at the inputs and answers a
-median of 0.039 ns early at the outputs, as if its clock arrived about
-0.05 ns before the routed block's; at the fast corner the offset is about
-0.01 ns. The cause of that offset has not been read. The model is
-optimistic on no setup check at the block's inputs. It is optimistic for
-hold at the inputs by up to 0.073 ns at the slow corner and 0.036 ns at the
-fast corner (``test_mode``), for setup at a chip register that a block
-output feeds by up to 0.043 ns at the slow corner, and for hold there by up
-to 0.014 ns at the fast corner.
+differences are mostly one offset. At the slow corner it asks a median of
+0.043 ns more setup and 0.048 ns less hold at the inputs and answers a
+median of 0.045 ns early at the outputs, as if its clock arrived about
+0.045 ns before the routed block's. At the fast corner the medians lie
+within 0.005 ns of zero. The cause of that offset has not been read. The
+model is optimistic for setup at the block's inputs by 0.034 ns at the slow
+corner, at ``test_mode`` alone, and by up to 0.012 ns at the fast corner.
+It is optimistic for hold at the inputs by up to 0.082 ns at the slow
+corner (``scan_en``) and 0.020 ns at the fast corner, for setup at a chip
+register that a block output feeds by up to 0.050 ns at the slow corner,
+and for hold there by up to 0.025 ns at the fast corner (``ts_ready``).
 
 Release 1.0 showed the block's model up to 2.1 ns pessimistic in setup at
 ``test_mode`` and ``core_rst_n``. The model was right there. Both ports
@@ -554,11 +556,11 @@ design:
   (``scan_en``), 0.22 ns at ``sym_valid``, 0.14 ns at ``rst_n`` and
   0.10 ns at ``smp_req``, and more hold by up to 0.27 ns, while its clock
   to output is 0.017 ns late. These slews have not been read on the
-  release 1.1 block. The block's sign-off timing carries this error
+  release 1.2 block. The block's sign-off timing carries this error
   into the quads. The flat checks do not, since they time the quads'
   netlists.
-* The power figures (the workload power of 189.8 mW and the idle-power
-  ratio of 11.33%), and the IR drop and the strap estimate built on them,
+* The power figures (the workload power of 189.2 mW and the idle-power
+  ratio of 11.19%), and the IR drop and the strap estimate built on them,
   are at the typical corner only. The memories enter them through their typical
   Liberty view, and the idle-power check runs its activity on a behavioural
   memory model.
@@ -568,10 +570,10 @@ design:
 Open items
 ----------
 
-Sign-off leaves none: the release 1.1 run passes every check at both
+Sign-off leaves none: the release 1.2 run passes every check at both
 levels with ``--release``, and the project's list of open items is empty.
 What was not run, and the weaknesses that the records list, stand in
-``runs/release-1.1.rst`` and the verification chapter of the
+``runs/release-1.2.rst`` and the verification chapter of the
 specification: the kit's extra DRC rules and the density check were left
 out of the release runs at this size (the block's own sign-off in ``make
 signoff`` ran the extra rules and passed), no flat DRC or LVS of the block

@@ -89,7 +89,7 @@ section Clock gating). Both kits take them through the same wrapper.
 Synthesized area
 ----------------
 
-The figures are those of the release 1.1 run (commit 27cadee), and ``make
+The figures are those of the release 1.2 run (commit b6f3169), and ``make
 synth-area`` (``scripts/synth_area.py``) computes them from that run's
 syntheses: the cell counts of Yosys's statistics, with the
 submodules included, and each cell's area from its Liberty view. The sky130
@@ -118,16 +118,16 @@ included.
      - 54, 1,666 um\ :sup:`2`
    * - standard cells without buffers, top
      - flat, in the whole tree
-     - 21,030 cells, 360,758 um\ :sup:`2`
+     - 21,025 cells, 360,843 um\ :sup:`2`
    * - standard cells without buffers, one quad
      - flat, in the whole tree
      - 22,164 cells, 323,863 um\ :sup:`2`
    * - standard cells without buffers, whole tree
-     - 99,818 cells, 850,757 um\ :sup:`2`
-     - 109,686 cells, 1,656,211 um\ :sup:`2`
+     - 99,551 cells, 850,250 um\ :sup:`2`
+     - 109,681 cells, 1,656,296 um\ :sup:`2`
    * - synthesis buffers
-     - 4,267 cells, 16,648 um\ :sup:`2`
-     - 1,672 at the top (18,080 um\ :sup:`2`) and 2,248 in each quad
+     - 4,288 cells, 16,750 um\ :sup:`2`
+     - 1,679 at the top (17,866 um\ :sup:`2`) and 2,248 in each quad
        (23,493 um\ :sup:`2`)
 
 One sky130 macro is 683.10 x 416.54 um (284,538 um\ :sup:`2`) and one IHP
@@ -141,7 +141,7 @@ size of its sky130hd counterpart (a two-input NAND is 7.3 against
 IHP library has no enable flop, so every register with an enable takes a
 multiplexer in front of it where sky130hd has edfxtp. The reference is flat,
 while the IHP syntheses keep every module of the top and the quad's larger
-modules whole. The flop counts agree to within nine (17,422 on sky130, 4,347
-at the top and 3,271 in each quad on IHP, 17,431 in all), so the difference
+modules whole. The flop counts agree to within nine (17,430 on sky130, 4,355
+at the top and 3,271 in each quad on IHP, 17,439 in all), so the difference
 in area lies in the logic between the flops and in the cell sizes. The flat
 reference merges the two ``reset_done`` flops of the top into one.

@@ -421,7 +421,7 @@ follow the tree:
 * The constraints are read again, so that the port budgets count from the
   tree's mean arrival, and timing is repaired at both corners.
 
-The project's clock tree check on the release 1.1 block (commit 27cadee),
+The project's clock tree check on the release 1.2 block (commit b6f3169),
 on sign-off's parasitics and derates, gives these arrivals from the block
 pin, after the route ECO's quad pin correction (section Route ECO):
 
@@ -432,28 +432,28 @@ pin, after the route ECO's quad pin correction (section Route ECO):
      - slow corner (ns)
      - fast corner (ns)
    * - quad clock pins
-     - 1.74 to 1.77
-     - 0.80 to 0.82
+     - 1.55 to 1.63
+     - 0.69 to 0.73
    * - quad registers (pin to register, inside the quad)
      - 2.28 to 2.48
      - 0.93 to 1.05
    * - top registers
-     - 3.85 to 4.40, mean 4.12
-     - 1.66 to 1.84, mean 1.75
+     - 3.67 to 4.40, mean 3.99
+     - 1.57 to 1.82, mean 1.67
    * - AXI front end (``axi_clk``), mean
-     - 3.99
-     - 1.75
+     - 4.03
+     - 1.77
    * - register file interface registers, mean
-     - 4.04
-     - 1.73
+     - 4.03
+     - 1.71
 
 The split of the insertion budget, 1.8 ns to a quad pin and 3.0 ns inside
 it, holds, and so do the insertion limit of 5.1 ns and the skew limit of
-0.8 ns: the flat skew over all 16,712 sinks is 0.558 ns at the slow corner
-(0.294 typical, 0.215 fast), and the AXI pairs are 0.038 to 0.075 ns apart
-at the slow corner against 0.3 ns. Before the gathered partners and the
-buffered far taps (commit e95df94) the same check read 0.883 ns in release
-1.0 and 1.51 ns in make-signoff-7 (runs release-1.0, make-signoff-7 and
+0.8 ns: the flat skew over all 16,714 sinks is 0.728 ns at the slow corner
+(0.412 typical, 0.247 fast), and the AXI pairs lie between -0.0155 and
++0.0122 ns at the slow corner against 0.3 ns. Before the gathered partners
+and the buffered far taps (commit e95df94) the same check read 0.883 ns in
+release 1.0 and 1.51 ns in make-signoff-7 (runs release-1.0, make-signoff-7 and
 bank-tree-2).
 
 Scan chains

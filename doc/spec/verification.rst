@@ -786,9 +786,9 @@ Mutants
 
 The mutants check of ``signoff`` draws 30 mutants over all modules of a
 level and 20 more in its control logic, and the benches must catch 26 and 14
-of them. The block's draw covers the quads' RTL as well. The release 1.1
-run used the RTL and benches of make-signoff-7, which drew the same mutants
-with the same outcome.
+of them. The block's draw covers the quads' RTL as well. The release 1.2
+run used the present RTL with the bench from before the trials with the
+request up, so the block's control mutant 105 (below) survived there.
 
 .. list-table::
    :header-rows: 1
@@ -798,13 +798,13 @@ with the same outcome.
      - all modules
      - control logic
    * - ``qam_quad``
-     - release 1.1
+     - release 1.2
      - 26 of 30 (two more proved equivalent, one set aside)
      - 19 of 20
    * - ``qam_bank``
-     - release 1.1
+     - release 1.2
      - 27 of 30
-     - 19 of 20
+     - 18 of 20
    * - ``qam_bank``
      - mutants-s6, the same draw on the bench without the idle trials
      - 26 of 30
@@ -821,18 +821,13 @@ draw of the block has control mutant 105, ``~read_request`` held low in
 request that is already up when its reset ends. It survived until the
 trials with the request up were added and now fails ``resets,case=axi``
 with 12 errors, in the eight ``ID`` reads restarted 8 or 40 core edges after
-the release. The block's other survivors are those of release 1.1.
+the release. The block's other survivors are those of release 1.2.
 
 The quad's survivors are a coder's block register bit held low while its
 channel is not live (mutant 8), the sample rounding's limit select inverted
 (12), the
 interleaver's ``lookup_base_lane`` without reset (29) and one framer chunk
 term held low (32), and in control logic a bit of the drain counter (106).
-The review draws of the release 1.1 run with ``--seed 12``, made as
-information with no test changed for them, caught 29 of 30 and 16 of 20
-in the quad and 25 of 30 and 16 of 20 in the block, one under the bar of
-26; their survivors are listed in the run's record and stand as
-weaknesses of the benches.
 The block's survivors are the ones below. The proofs of 0, 29 and 97 stayed
 undecided on the whole block. That of 21 reports a difference on a model
 without flops, which is the gated clock itself. None of them changes what
@@ -871,6 +866,68 @@ clock running, clocks at their stated periods).
        while the staging register is full. Both of these reset low, only a
        first entry opens a packet, and it loads ``beat`` with 1 in the same
        edge, so the value left from before the reset is never used.
+
+The review draws of the release 1.2 run with ``--seed 12`` were made as
+information, and no test was changed for them. They caught 29 of 30 (three
+more proved equivalent) and 16 of 20 (one more proved equivalent) in the
+quad, and 25 of 30 and 15 of 20 in the block. The block's draw over all
+modules is one under the bar of 26, so a mutants check at that seed would
+fail. The survivors stand as weaknesses of the benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change
+   * - ``qam_quad``
+     - 24
+     - the RS coder's ``extension`` with channel 1's ``live`` held at 1
+   * - ``qam_quad``
+     - 92 (control)
+     - a framer ``reserved`` bit inverted
+   * - ``qam_quad``
+     - 94 (control)
+     - the interleaver's ``switching`` condition held low
+   * - ``qam_quad``
+     - 99 (control)
+     - the RS coder's ``write[2]`` condition held low
+   * - ``qam_quad``
+     - 100 (control)
+     - a framer ``covered`` term held low
+   * - ``qam_bank``
+     - 3
+     - a depth compare bit of ``u_quad2``'s interleaver held low
+   * - ``qam_bank``
+     - 6
+     - ``next_real`` of symbol feed 1 held at 1 in its byte marking
+   * - ``qam_bank``
+     - 11
+     - the packet writer's ``written_pointer`` without reset
+   * - ``qam_bank``
+     - 17
+     - bit 9 of an event counter of channel 15 held low
+   * - ``qam_bank``
+     - 19
+     - the write enable of an interleaver bank in ``u_quad2`` held at 1 in
+       its read data
+   * - ``qam_bank``
+     - 91 (control)
+     - a symbol FIFO's ``take`` held low in its ``put`` (``u_quad3``,
+       channel 2)
+   * - ``qam_bank``
+     - 95 (control)
+     - ``reset_done`` inverted in the event counter gate enable of channel 5
+   * - ``qam_bank``
+     - 96 (control)
+     - ``read_request`` of symbol feed 3 without reset
+   * - ``qam_bank``
+     - 101 (control)
+     - the register file's ``read_armed`` set instead of cleared while the
+       link is down
+   * - ``qam_bank``
+     - 106 (control)
+     - an RS coder's trailer condition inverted (``u_quad0``, channel 1)
 
 Limits
 ------
