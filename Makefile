@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci test model-test coeffs vectors bench mutants coverage early place signoff signoff-quad own-checks synth-area clean
+.PHONY: all ci test model-test deck-test coeffs vectors bench mutants coverage early place signoff signoff-quad own-checks synth-area clean
 
 all: quad-place bank-place
 
@@ -27,6 +27,11 @@ include $(sort $(wildcard checks/*.mk))
 # Reference model and generated tables
 model-test:
 	$(PYTHON) -m pytest model -q
+
+# The own DRC deck on small layouts: markers where the rule is broken, none
+# where it is met
+deck-test:
+	bash tests/deck/run.sh build/deck-test
 
 coeffs:
 	$(PYTHON) scripts/gen_srrc_coeffs.py
@@ -92,7 +97,7 @@ synth-area:
 	  --liberty $(SKY130_LIB)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # What CI runs on every landing
-ci: model-test bench mutants coverage early
+ci: model-test deck-test bench mutants coverage early
 
 test: ci
 

@@ -21,6 +21,12 @@ sdc = ["constraints/qam_bank.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The kit's rule TM2.bR (TopMetal2 space beside lines wider than 5.0 um)
+# as an own deck: the block's TopMetal2 straps are 6.0 um wide and run the
+# die's width, and the sign-off's kit deck does not report this rule
+[decks]
+own = ["signoff/rules/tm2_wide_space.drc"]
+
 # The quad is hardened once and placed four times
 [[macro]]
 name = "qam_quad"
