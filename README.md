@@ -266,8 +266,8 @@ a failing test, named in its commit. All are in the top level only.
 
 The project needs the installed tools of its machine: the sign-off command
 `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys
-(with `read_slang`), Verilator, Icarus Verilog, the IHP SG13G2 and sky130A
-PDKs in `$PDK_ROOT`, and Python 3 with NumPy and pytest. `.ci/run` installs
+(with `read_slang`), Verilator, Icarus Verilog, KLayout, the IHP SG13G2 and
+sky130A PDKs in `$PDK_ROOT`, and Python 3 with NumPy and pytest. `.ci/run` installs
 the Debian packages it needs.
 
 ## Use
@@ -276,7 +276,8 @@ The test command, which CI runs on every landing:
 
     bash .ci/run
 
-It runs the model tests, `signoff run --only lock,design,bench`, the
+It runs the model tests, the own DRC deck on its test layouts
+(`deck-test`), `signoff run --only lock,design,bench`, the
 mutants and the coverage check at both levels, the quad's flow through
 placement with its flow and floorplan checks, and `signoff run --early` on
 the placed quad and the synthesized top.
@@ -299,6 +300,7 @@ signoff` before the release runs. Other targets:
 | target | what it does |
 |---|---|
 | `make model-test` | reference model tests |
+| `make deck-test` | the own DRC deck `signoff/rules/tm2_wide_space.drc` on eight small TopMetal2 layouts: markers on the four that break the rule, none on the four that meet it |
 | `make coeffs` | regenerate the SRRC coefficient ROM |
 | `make vectors` | regenerate the model's reference vectors in `tests/cases/model` |
 | `make bench`, `make mutants`, `make coverage` | testbench, mutants and coverage on the RTL at both levels |
