@@ -246,33 +246,42 @@ Power grid
 ----------
 
 The top grid is TopMetal1 and TopMetal2. Every strap comes as a VDD and VSS
-pair, 3 um apart.
+pair: 3.0 um apart on TopMetal1 and 5.0 um apart on TopMetal2. The
+TopMetal2 straps are wider than 5.0 um and run the block's width, so the
+kit's rule TM2.bR (SG13G2 layout rules, section TopMetal2: lines beside a
+line wider than 5.0 um, over a parallel run of more than 50 um, at least
+5.0 um apart) sets their spacing.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - width (um)
+     - space in a pair (um)
      - pair pitch (um)
      - where
      - joins
    * - Metal1
      - 0.44
+     - none (rails)
      - row
      - every row
      - TopMetal1 by via stacks
    * - Metal5
      - 2.4
+     - 2.0
      - 16.8
      - over each packet buffer
      - the buffer's Metal4 pins, TopMetal1
    * - TopMetal1
      - 4.0
+     - 3.0
      - 50.16
      - spine, margins and channel, never over a quad
      - TopMetal2
    * - TopMetal2
      - 6.0
+     - 5.0
      - 50.4
      - the whole block, as the block's supply pins
      - TopMetal1, the quads' TopMetal1 pins
@@ -285,8 +294,8 @@ Metal4, which the stock grid never reaches, so a macro grid lays Metal5
 straps across each buffer. The TopMetal1 pairs are offset to leave a 39 um
 gap around the spine's centre line for the clock trunk (x = 2,362.82 to
 2,401.98 um), and one TopMetal2 pair runs along the mid channel (y =
-1,578.99 to 1,593.99 um), whose rows would otherwise hang only on their
-Metal1 rails.
+1,597.31 to 1,614.31 um, inside the channel's 1,588.86 to 1,628.76 um),
+whose rows would otherwise hang only on their Metal1 rails.
 
 The top's share of the static IR budget is 1.0% (12 mV at 1.2 V). We sized
 the TopMetal2 straps for the worst feed we expect at integration, supply
