@@ -10,15 +10,16 @@ the views listed at the end. This page gives what the chip team needs to
 place, supply, clock and time the block. The behaviour at the ports is in
 the interface description (Interface of the modulator bank).
 
-Both levels are signed off in release 1.2. Every figure below names the
-run that produced it. The release 1.2 run is one ``make signoff`` of commit
-b6f3169, with both ``--release`` runs and ``make views`` on its routed
-databases (records in ``runs/``, ``runs/release-1.2.rst``). Its quad flow
-stages were built from commit 52bcd20, whose quad inputs are those of
-b6f3169. The quad and the block give SIGNOFF PASS with and without
-``--release``, and every own check of the project passes. The views of this
-page were built from that run's routed databases. Figures that come from an
-earlier run say so.
+Both levels are signed off in release 1.3. Every figure below names the
+run that produced it. The release 1.3 run is one ``make signoff`` of commit
+69bf6f0, with both ``--release`` runs and ``make views`` on its routed
+databases (records in ``runs/``, ``runs/release-1.3.rst``). Its quad flow
+stages were built from commit b521a89, whose quad inputs are those of
+69bf6f0. The quad and the block give SIGNOFF PASS in ``make signoff``, the
+quad also with ``--release`` (the block's release run had not ended when
+these notes were written), and every own check of the project passes. The
+views of this page were built from that run's routed databases. Figures
+that come from an earlier run say so.
 
 Outline and layers
 ------------------
@@ -65,7 +66,7 @@ interleave.
 
 Signal pins are 0.72 um deep and 0.20 um wide, and ``core_clk`` is a
 1.64 um square. The table below is generated from the routed block of
-the release 1.2 run by ``flow/views/pin_table.tcl`` (``make views-pins``),
+the release 1.3 run by ``flow/views/pin_table.tcl`` (``make views-pins``),
 because the block has 337 signal pins. Positions are the pin centres along the edge, ``y`` on the
 west and east edges and ``x`` on the south edge, and the bits are listed in
 the order in which they stand.
@@ -77,10 +78,11 @@ Supplies and IR drop
 
 ``VDD`` and ``VSS`` are the block's only supplies. Both are pins on
 TopMetal2: 63 straps of each net, 6.0 um wide, in pairs 50.4 um apart, with
-each ``VSS`` strap 9.0 um below its ``VDD`` strap (supply table above). The
-straps run across the whole width of the block and end on the west and east
-edges. TopMetal2 is the kit's top metal, so the chip joins every strap at
-one or both of these edges, or from bumps placed on the straps. Inside the
+each ``VSS`` strap 11.0 um below its ``VDD`` strap, 5.0 um of space between
+them as the kit's rule TM2.bR asks (supply table above). The straps run
+across the whole width of the block and end on the west and east edges.
+TopMetal2 is the kit's top metal, so the chip joins every strap at one or
+both of these edges, or from bumps placed on the straps. Inside the
 block, TopMetal2 feeds the top's TopMetal1 straps and the quads' TopMetal1
 supply pins.
 
@@ -99,20 +101,20 @@ it no figure.
      - sum (limit 3%)
    * - ``VDD``
      - 0.078%
-     - 0.055%
+     - 0.056%
      - 0.133%
    * - ``VSS``
      - 0.076%
      - 0.059%
-     - 0.135%
+     - 0.136%
 
-These are the release 1.2 run's figures (the project's IR split check on the
+These are the release 1.3 run's figures (the project's IR split check on the
 sign-off IR runs of both levels), at the typical corner and the workload
 power. The sign-off IR run feeds each net over the whole length of its
 TopMetal2 pins, so it counts no drop along the straps themselves. Fed from
 the west and east edges alone, a strap of 11.7 ohm (0.0145 ohm per square
 over 4,826.88 um at 6 um) that carries one 63rd of the block's 189.2 mW
-(release 1.2, typical corner, 2.50 mA at 1.2 V) drops ``I x R / 8`` =
+(release 1.3, typical corner, 2.50 mA at 1.2 V) drops ``I x R / 8`` =
 3.65 mV, 0.30%, in its middle. That is an estimate with the current spread
 evenly along the strap, and it stays within the top level's 1.0%.
 
@@ -147,7 +149,7 @@ register file are timed as ordinary paths. The block builds its ``axi_clk``
 tree to the ``core_clk`` arrival at the AXI front end, and any skew between
 the two pins adds to the offset in the last row below.
 
-Insertion delays from the pin, from the release 1.2 run at each corner:
+Insertion delays from the pin, from the release 1.3 run at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +411,7 @@ removal included. The report is ``build/views/qam_bank_timing_model.txt``
 and ``build/views/qam_quad_timing_model.txt``. A positive difference means
 that the model asks more, or answers later, than the routed level.
 
-The figures below come from the release 1.2 run's ``make views``, on that
+The figures below come from the release 1.3 run's ``make views``, on that
 run's routed databases. Each cell gives the largest difference over all
 ports, in ns, and the port that shows it. The block's models were written
 with the quad models that the block was built with, those of the same run.
@@ -556,7 +558,7 @@ design:
   (``scan_en``), 0.22 ns at ``sym_valid``, 0.14 ns at ``rst_n`` and
   0.10 ns at ``smp_req``, and more hold by up to 0.27 ns, while its clock
   to output is 0.017 ns late. These slews have not been read on the
-  release 1.2 block. The block's sign-off timing carries this error
+  release 1.3 block. The block's sign-off timing carries this error
   into the quads. The flat checks do not, since they time the quads'
   netlists.
 * The power figures (the workload power of 189.2 mW and the idle-power
@@ -570,12 +572,18 @@ design:
 Open items
 ----------
 
-Sign-off leaves none: the release 1.2 run passes every check at both
-levels with ``--release``, and the project's list of open items is empty.
+Sign-off leaves none open: the release 1.3 run passes every check at both
+levels in ``make signoff`` and the quad's ``--release`` run passes; the
+block's ``--release`` run had not ended when these notes were written. The
+project's list of open items is empty.
 What was not run, and the weaknesses that the records list, stand in
-``runs/release-1.2.rst`` and the verification chapter of the
-specification: the kit's extra DRC rules and the density check were left
-out of the release runs at this size (the block's own sign-off in ``make
-signoff`` ran the extra rules and passed), no flat DRC or LVS of the block
-with the quads and memories drawn in has been run, and the stricter
-antenna deck has not been run on the block's GDS.
+``runs/release-1.3.rst`` and the verification chapter of the
+specification. The kit's DRC deck, as the sign-off runs it here, reports
+nothing for its rule TM2.bR (TopMetal2 space beside lines wider than
+5.0 um), so the block's sign-off runs an own deck for that rule
+(``signoff/rules/tm2_wide_space.drc``), which passes. The kit's other
+extra DRC rules and the density check were left out of the release runs
+at this size (the block's sign-off in ``make signoff`` ran the extra rules
+and passed), no flat DRC or LVS of the block with the quads and memories
+drawn in has been run, and the stricter antenna deck has not been run on
+the block's GDS.

@@ -7,7 +7,7 @@ all with ideal clocks until a clock tree is built and on sign-off's
 extraction once routed. Area is the standard-cell area without fill at the
 stage reached. The records of this page's runs are the files beside it.
 ``signoff.csv`` is generated: ``signoff run --record`` writes it from
-``make signoff``, and the copy here holds the release 1.2 run's figures of
+``make signoff``, and the copy here holds the release 1.3 run's figures of
 both levels.
 
 .. list-table::
@@ -423,3 +423,23 @@ both levels.
      - 0
      - 0
      - 552,641
+   * - release-1.3, qam_quad
+     - qam_quad
+     - 69bf6f0 (flow stages built at b521a89, the same quad inputs)
+     - sign-off, PASS (release run PASS)
+     - +0.381
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 453,326
+   * - release-1.3
+     - qam_bank
+     - 69bf6f0
+     - sign-off, PASS, with the own deck for TM2.bR (release run not ended at this record)
+     - +0.375
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 552,635

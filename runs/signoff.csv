@@ -1,19 +1,19 @@
 name,figure,value
 qam_bank,bench_cycles,10529
 qam_bank,bench_pairs_per_kcycle,1000
-qam_bank,cell_area_um2,552641
+qam_bank,cell_area_um2,552635
 qam_bank,core_area_um2,1.53926e+07
 qam_bank,die_area_um2,1.55311e+07
 qam_bank,excepted_endpoints,222
 qam_bank,exceptions,9
-qam_bank,hold_slack_ns,0.058112
+qam_bank,hold_slack_ns,0.061303
 qam_bank,max_delays_ns,9.708
 qam_bank,period_ns,9.708
-qam_bank,power_mw,189.242
-qam_bank,setup_slack_ns,0.371967
+qam_bank,power_mw,189.243
+qam_bank,setup_slack_ns,0.375405
 qam_bank,synth_cells,22754
 qam_bank,timed_endpoints,20761
-qam_bank,wire_length_um,2.767e+06
+qam_bank,wire_length_um,2.76704e+06
 qam_quad,bench_cycles,10529
 qam_quad,bench_pairs_per_kcycle,1000
 qam_quad,cell_area_um2,453326

@@ -12,16 +12,36 @@ polyphase interpolator. An outside channel combiner pulls 16-bit I/Q samples
 from each quad, four samples per symbol. A sky130hd build of the same RTL is
 kept as the reference.
 
-![routed qam_bank, release 1.2](runs/qam_bank_routed.png)
+![routed qam_bank, release 1.3](runs/qam_bank_routed.png)
 
-Both levels are **signed off** in release 1.2 (section Release 1.2 below).
-Its run, release-1.2, is one `make signoff` of commit b6f3169, then
+Both levels are **signed off** in release 1.3 (section Release 1.3 below).
+Its run, release-1.3, is one `make signoff` of commit 69bf6f0, then
 `signoff run --release` on both levels, `make views` and a `--seed 12`
-mutant draw per level in the same clone (record: `runs/release-1.2.rst`).
-`qam_quad` and `qam_bank` give SIGNOFF PASS, with and without
-`--release`, and every own check of the project passes. `signoff/pending`
-is empty. Releases 1.1 (commit f696945) and 1.0 (commit d3ebd61) are kept
-below as history.
+mutant draw of the quad in the same clone (record: `runs/release-1.3.rst`).
+`qam_quad` and `qam_bank` give SIGNOFF PASS in `make signoff`, the quad
+also with `--release`, and every own check of the project passes. The
+block's `--release` run had not ended when this commit was made. `signoff/pending`
+is empty. Releases 1.2 (b6f3169's run), 1.1 (commit f696945) and 1.0
+(commit d3ebd61) are kept below as history.
+
+### Since release 1.2
+
+Release 1.3 changes only the block's top power grid. Its TopMetal2
+supply straps, 6.0 um wide and running the whole width of the block, stood
+in VDD and VSS pairs 3.0 um apart, which broke the kit's rule TM2.bR
+(TopMetal2 lines beside a line wider than 5.0 um, over a parallel run of
+more than 50 um, at least 5.0 um apart) at all 63 pairs. The sign-off's
+DRC did not report it: with the KLayout of this machine, the kit's deck
+reports nothing for that rule even on 6.0 um lines 3.0 um apart.
+
+* The pairs now stand 5.0 um apart, each pair about its old centre line
+  (Block floorplan, section Power grid). Strap width and pitch, and every
+  other layer, are unchanged.
+* The block's sign-off runs an own deck for the rule
+  (`signoff/rules/tm2_wide_space.drc`, items `own/tm2_wide_space/TM2.bR`),
+  which measures the pairs without the kit deck's shielding. `make
+  deck-test`, part of the test command, shows it giving markers on four
+  small layouts that break the rule and none on four that meet it.
 
 ### Since release 1.1
 
@@ -96,6 +116,7 @@ make-signoff-7 and release-1.1):
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
+| release-1.3 (69bf6f0) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS, 30) | PASS: setup +0.375 ns, hold +0.061 ns, 30 checks pass, with the own deck for TM2.bR (release run not ended at this commit) | all nine pass: clock tree (skew 0.729 ns, AXI pairs within 0.068 ns), flat timing (setup +0.375 ns, hold +0.018 ns), idle power (11.19%), EM, IR split, outline, scan shift, four-state, reference |
 | release-1.2 (b6f3169) | PASS: setup +0.381 ns, hold +0.018 ns, 28 checks pass (release run PASS, 30) | PASS: setup +0.372 ns, hold +0.058 ns, 30 checks pass (release run PASS, 31) | all nine pass: clock tree (skew 0.728 ns, AXI pairs within 0.068 ns), flat timing (setup +0.372 ns, hold +0.018 ns), idle power (11.19%), EM, IR split, outline, scan shift, four-state, reference |
 | dev21 (dad9891, block only) | not run (quad of another clone) | layout and timing checks only: electrical fails, one pin at 304.1 fF against 300 fF; setup +0.371 ns, hold +0.063 ns | not run |
 | release-1.1 (27cadee; release 1.1 is f696945) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | PASS: setup +0.868 ns, hold +0.035 ns, 30 checks pass (release run PASS) | all nine pass: clock tree (skew 0.558 ns, AXI pairs within 0.075 ns), flat timing (setup +0.381 ns, hold +0.018 ns), idle power (11.33%), EM, IR split, outline, scan shift, four-state, reference |
@@ -109,37 +130,37 @@ make-signoff-7 and release-1.1):
 ## Targets
 
 Figures name the run (records in `runs/`) and the commit of the flow that
-made it. All come from release-1.2, the `make signoff` of commit b6f3169
-from which release 1.2 was cut, unless a row says otherwise. Timing is at
+made it. All come from release-1.3, the `make signoff` of commit 69bf6f0
+from which release 1.3 was cut, unless a row says otherwise. Timing is at
 the slow corner (1.08 V, 125 C) for setup and at the fast corner (1.32 V,
 -40 C) for hold, with 5% OCV derates and the specification's uncertainty,
 on sign-off's own extraction.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | release-1.2, b6f3169 | met |
-| core clock, block | 103 MHz, setup and hold at every corner | setup +0.372 ns, hold +0.058 ns, by the quads' views | release-1.2, b6f3169 | met |
-| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.372 ns (in a symbol feed of the top), hold +0.018 ns (inside the quads); slow-corner hold +0.193 ns | release-1.2, b6f3169 | met |
-| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.728 ns at the slow corner (0.412 typical, 0.247 fast), insertion 3.67 to 4.40 ns (16,714 sinks); quad pins at 1.55 to 1.63 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0) | release-1.2, b6f3169 | met |
-| AXI and core trees | within 0.3 ns at the AXI front end | -0.016 to +0.012 ns at the slow corner, -0.058 to -0.038 typical, -0.068 to -0.050 fast | release-1.2, b6f3169 | met |
-| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | release-1.2, b6f3169 | met |
-| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | release-1.2, b6f3169 | met on RTL and gates |
-| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | release-1.2, b6f3169 | met |
-| idle power | at most 15% of full 256-QAM load, standard cells | 11.19%: 18.91 against 168.96 mW of standard cells at the typical corner (clock group 10.25 mW idle) | release-1.2, b6f3169 | met |
-| full-load power | none | block 189.2 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | release-1.2, b6f3169 | |
-| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.059%, 0.135% for a quad under the top | release-1.2, b6f3169 | met |
-| DC electromigration | no grid segment over the technology's limit | worst segment at 0.235 of its limit (a top Metal1 rail, typical currents) | release-1.2, b6f3169 | met |
-| quad utilization | 52% | 51.92% routed | release-1.2, b6f3169 | met |
-| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | release-1.2, b6f3169 | met |
-| quad size | about 17,000 cells | 24,413 synthesized | release-1.2, b6f3169 | over plan |
-| top size | about 12,000 cells | 22,754 synthesized (quads as black boxes) | release-1.2, b6f3169 | over plan |
-| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | release-1.2, b6f3169 | met |
-| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | release-1.2, b6f3169 | met |
-| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20, block 27 of 30 and 18 of 20 (19 of 20 with the trials of fe0e44c, run transfer-1); with `--seed 12`, for information, quad 29 of 30 and 16 of 20, block 25 of 30 (one under the bar) and 15 of 20, with its survivors listed in the record | release-1.2, b6f3169 | met |
-| coverage | 90% of lines and branches | both levels pass (block: 100% of lines, 99.6% of branches) | release-1.2, b6f3169 | met |
-| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's) | release-1.2, b6f3169 | met |
-| electrical | Liberty and SDC limits | both levels pass | release-1.2, b6f3169 | met |
-| sign-off | SIGNOFF PASS at every level | quad PASS, 28 checks (lock not applicable in the recorded run), and PASS with `--release`, 30 checks; block PASS, 30 checks, and PASS with `--release`, 31 checks | release-1.2, b6f3169 | met |
+| core clock, quad | 103 MHz (9.708 ns), setup and hold at every corner | setup +0.381 ns, hold +0.018 ns | release-1.3, 69bf6f0 | met |
+| core clock, block | 103 MHz, setup and hold at every corner | setup +0.375 ns, hold +0.061 ns, by the quads' views | release-1.3, 69bf6f0 | met |
+| flat timing, both levels | setup and hold in both modes, slow and fast | setup +0.375 ns (in a symbol feed of the top), hold +0.018 ns (inside the quads); slow-corner hold +0.193 ns | release-1.3, 69bf6f0 | met |
+| clock skew and insertion, flat | at most 0.8 ns and 5.1 ns over every `core_clk` sink | skew 0.729 ns at the slow corner (0.412 typical, 0.247 fast), insertion 3.67 to 4.40 ns (16,714 sinks); quad pins at 1.55 to 1.64 ns (budget 1.8), 2.28 to 2.48 ns inside a quad (budget 3.0) | release-1.3, 69bf6f0 | met |
+| AXI and core trees | within 0.3 ns at the AXI front end | -0.015 to +0.013 ns at the slow corner, -0.058 to -0.037 typical, -0.068 to -0.050 fast | release-1.3, 69bf6f0 | met |
+| throughput | at least 833 pairs per 1,000 cycles per quad | 1,000 on the RTL (bench, both levels), and on both IHP netlists of both levels and the sky130 reference netlist (reference check) | release-1.3, 69bf6f0 | met |
+| request-to-sample latency | 5 cycles | 5 (the bench's combiner samples five edges after every request) | release-1.3, 69bf6f0 | met on RTL and gates |
+| bit-exact streams | equal to the reference model and across netlists | the same 16 checksums from the RTL, both IHP netlists of both levels and the sky130 reference netlist; every valid sample checked against the model by the bench | release-1.3, 69bf6f0 | met |
+| idle power | at most 15% of full 256-QAM load, standard cells | 11.19%: 18.91 against 168.96 mW of standard cells at the typical corner (clock group 10.25 mW idle) | release-1.3, 69bf6f0 | met |
+| full-load power | none | block 189.2 mW, quad 39.6 mW, on the paced load run (sign-off power, typical) | release-1.3, 69bf6f0 | |
+| static IR drop | 2.0% quad, 1.0% top | quad 0.078%, top 0.059%, 0.136% for a quad under the top | release-1.3, 69bf6f0 | met |
+| DC electromigration | no grid segment over the technology's limit | worst segment at 0.236 of its limit (a top Metal1 rail, typical currents) | release-1.3, 69bf6f0 | met |
+| quad utilization | 52% | 51.92% routed | release-1.3, 69bf6f0 | met |
+| block outline | 3:2, spine of 840 um or more, 40 um channel | 4,826.88 x 3,217.62 um, aspect 1.5001, margins 50.40 and 54.18 um, checked against the layout | release-1.3, 69bf6f0 | met |
+| quad size | about 17,000 cells | 24,413 synthesized | release-1.3, 69bf6f0 | over plan |
+| top size | about 12,000 cells | 22,754 synthesized (quads as black boxes) | release-1.3, 69bf6f0 | over plan |
+| scan | four chains a level, one clock each | shift through all 24 chains passes with functional gate enables low | release-1.3, 69bf6f0 | met |
+| reset | no control output unknown after reset | four-state simulation of the block's final netlists passes | release-1.3, 69bf6f0 | met |
+| mutants | 26 of 30 and 14 of 20 caught | quad 26 of 30 and 19 of 20, block 27 of 30 and 19 of 20; with `--seed 12`, for information, quad 29 of 30 and 16 of 20 (the block's `--seed 12` draw was not run: release-1.2's gave 25 of 30 and 15 of 20 before the trials of fe0e44c) | release-1.3, 69bf6f0 | met |
+| coverage | 90% of lines and branches | both levels pass (block: 100% of lines, 99.6% of branches) | release-1.3, 69bf6f0 | met |
+| DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's); the block's DRC includes the own deck for the kit's rule TM2.bR, which the kit's deck does not report here | release-1.3, 69bf6f0 | met |
+| electrical | Liberty and SDC limits | both levels pass | release-1.3, 69bf6f0 | met |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`, 30 checks; block PASS, 30 checks; its `--release` run had not ended at this commit | release-1.3, 69bf6f0 | met |
 
 `signoff/pending` is empty. The plan's `core_clk` trunk on TopMetal1 is
 built in buffered form: each quad clock pin has a branch of three buf_16
@@ -148,6 +169,30 @@ stages of its own from the tree's root, drawn round the packet buffers
 the quads' registers at the tree stage, and the route ECO brings the quad
 pins to the top's extracted mean (Block floorplan, sections Clock tree and
 Route ECO).
+
+## Release 1.3
+
+Release 1.3 is the commit that records its run (`runs/release-1.3.rst`):
+the flow and every sign-off ran at commit 69bf6f0, and the release commit
+adds that run's `runs/signoff.csv`, records, pictures and documents. In a
+clone of b521a89 the quad's flow was started at 05:00; the clone was moved
+to 69bf6f0, whose quad inputs are the same, while it ran, and `make
+signoff` ran from 06:20 to 10:24 (six flow threads, four sign-off cores),
+followed by both release runs, `make views` and one `--seed 12` draw of
+the quad.
+
+| level | `make signoff` | `--release` |
+|---|---|---|
+| `qam_quad` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `qam_bank` | SIGNOFF PASS, 30 checks (DRC with the own deck for TM2.bR) | not ended at this commit |
+
+The quad repeats release 1.2 to the digit. The block's placement, tree and
+routing follow release 1.2's, but not exactly: setup reads +0.375 ns
+against +0.372 ns, hold +0.061 ns against +0.058 ns, and the cell area is
+6 um2 smaller, so the moved TopMetal2 straps changed some step of the flow
+(not traced). The block's mutant draw catches 27 of 30 and 19 of 20 in
+control logic, with the trials of fe0e44c. The block's timing model
+follows the routed block within 0.082 ns, as in release 1.2.
 
 ## Release 1.2
 
@@ -292,7 +337,9 @@ checks on the result and prints a summary whose exit status is 0 only if
 both verdicts are PASS or OPEN and every failing own check has its row in
 `signoff/pending`. It takes about three hours with six flow threads and four
 sign-off cores (release-1.1: 2 h 38 min; release-1.2: 40 min for the quad's
-flow, then 2 h 40 min for the rest). It writes the figures of
+flow, then 2 h 40 min for the rest; release-1.3: 80 min for the quad's
+flow, then 4 h 4 min for the rest; the block's sign-off took 72 minutes,
+its DRC check with the extra rules ending after 66). It writes the figures of
 both levels to `runs/signoff.csv`, which `signoff run --release` compares
 with the run it judges, so a release commits that file from its own `make
 signoff` before the release runs. Other targets:
