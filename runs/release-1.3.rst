@@ -20,11 +20,12 @@ each pair).
 
 The sign-off's DRC runs the kit's deck with its extra rules and passed
 release 1.2. The kit's deck writes TM2.bR as a separation between
-TopMetal2 and its own wide parts with KLayout's default shielding: the
-wide line's own edge lies on the edge being measured, shields the pair,
-and the rule reports nothing. With KLayout 0.30.8, the kit's deck run on
-its topmetal2 table alone gave no marker for two 6.0 um lines 3.0 um
-apart over 100 um, and the same separation without shielding gave two.
+TopMetal2 and its own wide parts, with KLayout's default shielding. With
+KLayout 0.30.8, the kit's deck run on its topmetal2 table alone gave no
+marker for two 6.0 um lines 3.0 um apart over 100 um, and the same
+separation with shielding turned off gave two. The likely reason is that
+the wide part's edge, which lies on the measured line's own edge, counts
+as a shield; this was not traced inside KLayout.
 
 The repair
 ----------
@@ -91,7 +92,7 @@ Verdicts
    qam_quad figures: setup_slack_ns=0.38077 hold_slack_ns=0.01755 synth_cells=24413 power_mw=39.597
                      cell_area_um2=4.5333e+05 wire_length_um=1.6033e+06
    qam_bank figures: setup_slack_ns=0.375405 hold_slack_ns=0.061303 synth_cells=22754 power_mw=189.243
-                     cell_area_um2=552,635 wire_length_um=2.76704e+06
+                     cell_area_um2=5.5264e+05 wire_length_um=2.767e+06
 
 The block's drc check in ``make signoff``:
 
@@ -147,7 +148,7 @@ Own checks
    own idle-power   PASS   11.19% (18.905 against 168.964 mW of standard cells, typical; clock group 10.247 mW idle)
    own em           PASS   worst ratio 0.2357 (a top Metal1 rail at (2489.18, 1622.07) um)
    own ir_split     PASS   quad 0.078%, top 0.059%, sum 0.136%
-   own outline      PASS   aspect 1.5001, margins as frozen
+   own outline      PASS   utilization 51.92%, aspect 1.5001
    own scan-shift   PASS   24 chains
    own four-state   PASS
    own reference    PASS   the same 16 checksums from RTL, both IHP netlists of both levels and the sky130 netlist
