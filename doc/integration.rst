@@ -15,11 +15,10 @@ run that produced it. The release 1.3 run is one ``make signoff`` of commit
 69bf6f0, with both ``--release`` runs and ``make views`` on its routed
 databases (records in ``runs/``, ``runs/release-1.3.rst``). Its quad flow
 stages were built from commit b521a89, whose quad inputs are those of
-69bf6f0. The quad and the block give SIGNOFF PASS in ``make signoff``, the
-quad also with ``--release`` (the block's release run had not ended when
-these notes were written), and every own check of the project passes. The
-views of this page were built from that run's routed databases. Figures
-that come from an earlier run say so.
+69bf6f0. The quad and the block give SIGNOFF PASS with and without
+``--release``, and every own check of the project passes. The views of
+this page were built from that run's routed databases. Figures that come
+from an earlier run say so.
 
 Outline and layers
 ------------------
@@ -572,10 +571,8 @@ design:
 Open items
 ----------
 
-Sign-off leaves none open: the release 1.3 run passes every check at both
-levels in ``make signoff`` and the quad's ``--release`` run passes; the
-block's ``--release`` run had not ended when these notes were written. The
-project's list of open items is empty.
+Sign-off leaves none: the release 1.3 run passes every check at both
+levels with ``--release``, and the project's list of open items is empty.
 What was not run, and the weaknesses that the records list, stand in
 ``runs/release-1.3.rst`` and the verification chapter of the
 specification. The kit's DRC deck, as the sign-off runs it here, reports

@@ -87,7 +87,7 @@ Verdicts
    make signoff    qam_quad   SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
                    qam_bank   SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, faults, record
    --release       qam_quad   SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults
-                   qam_bank   not ended when this record was written
+                   qam_bank   SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults
 
    qam_quad figures: setup_slack_ns=0.38077 hold_slack_ns=0.01755 synth_cells=24413 power_mw=39.597
                      cell_area_um2=4.5333e+05 wire_length_um=1.6033e+06
@@ -104,7 +104,10 @@ The block's drc check in ``make signoff``:
    deck                 pass   ran 862 KLayout rules; markers in build/signoff/qam_bank/drc
    note: density was not checked
 
-The same deck, run by hand on the block's GDS of this run, gave no marker
+In the block's ``--release`` run the drc check ran 590 of the kit's
+rules (its extra rules left out at this size) and the own deck, and
+passed with 0 markers. The same deck, run by hand on the block's GDS of
+this run, gave no marker
 in 11 s; the GDS holds 126 TopMetal2 straps, each pair 5.0 um apart.
 
 The quad repeats release 1.2's figures to the digit. The block, against

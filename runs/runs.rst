@@ -436,7 +436,7 @@ both levels.
    * - release-1.3
      - qam_bank
      - 69bf6f0
-     - sign-off, PASS, with the own deck for TM2.bR (release run not ended at this record)
+     - sign-off, PASS, with the own deck for TM2.bR (release run PASS)
      - +0.375
      - 0
      - +0.061

@@ -18,9 +18,8 @@ Both levels are **signed off** in release 1.3 (section Release 1.3 below).
 Its run, release-1.3, is one `make signoff` of commit 69bf6f0, then
 `signoff run --release` on both levels, `make views` and a `--seed 12`
 mutant draw of the quad in the same clone (record: `runs/release-1.3.rst`).
-`qam_quad` and `qam_bank` give SIGNOFF PASS in `make signoff`, the quad
-also with `--release`, and every own check of the project passes. The
-block's `--release` run had not ended when this commit was made. `signoff/pending`
+`qam_quad` and `qam_bank` give SIGNOFF PASS, with and without
+`--release`, and every own check of the project passes. `signoff/pending`
 is empty. Releases 1.2 (b6f3169's run), 1.1 (commit f696945) and 1.0
 (commit d3ebd61) are kept below as history.
 
@@ -116,7 +115,7 @@ make-signoff-7 and release-1.1):
 
 | run | qam_quad | qam_bank | own checks |
 |---|---|---|---|
-| release-1.3 (69bf6f0) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS, 30) | PASS: setup +0.375 ns, hold +0.061 ns, 30 checks pass, with the own deck for TM2.bR (release run not ended at this commit) | all nine pass: clock tree (skew 0.729 ns, AXI pairs within 0.068 ns), flat timing (setup +0.375 ns, hold +0.018 ns), idle power (11.19%), EM, IR split, outline, scan shift, four-state, reference |
+| release-1.3 (69bf6f0) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS, 30) | PASS: setup +0.375 ns, hold +0.061 ns, 30 checks pass, with the own deck for TM2.bR (release run PASS, 31) | all nine pass: clock tree (skew 0.729 ns, AXI pairs within 0.068 ns), flat timing (setup +0.375 ns, hold +0.018 ns), idle power (11.19%), EM, IR split, outline, scan shift, four-state, reference |
 | release-1.2 (b6f3169) | PASS: setup +0.381 ns, hold +0.018 ns, 28 checks pass (release run PASS, 30) | PASS: setup +0.372 ns, hold +0.058 ns, 30 checks pass (release run PASS, 31) | all nine pass: clock tree (skew 0.728 ns, AXI pairs within 0.068 ns), flat timing (setup +0.372 ns, hold +0.018 ns), idle power (11.19%), EM, IR split, outline, scan shift, four-state, reference |
 | dev21 (dad9891, block only) | not run (quad of another clone) | layout and timing checks only: electrical fails, one pin at 304.1 fF against 300 fF; setup +0.371 ns, hold +0.063 ns | not run |
 | release-1.1 (27cadee; release 1.1 is f696945) | PASS: setup +0.381 ns, hold +0.018 ns, 29 checks pass (release run PASS) | PASS: setup +0.868 ns, hold +0.035 ns, 30 checks pass (release run PASS) | all nine pass: clock tree (skew 0.558 ns, AXI pairs within 0.075 ns), flat timing (setup +0.381 ns, hold +0.018 ns), idle power (11.33%), EM, IR split, outline, scan shift, four-state, reference |
@@ -160,7 +159,7 @@ on sign-off's own extraction.
 | coverage | 90% of lines and branches | both levels pass (block: 100% of lines, 99.6% of branches) | release-1.3, 69bf6f0 | met |
 | DRC, LVS, routing, antennas | clean, no waiver | both levels pass (the block's DRC and LVS with the quad and the memories as black boxes, which pass in their own runs or are the kit's); the block's DRC includes the own deck for the kit's rule TM2.bR, which the kit's deck does not report here | release-1.3, 69bf6f0 | met |
 | electrical | Liberty and SDC limits | both levels pass | release-1.3, 69bf6f0 | met |
-| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`, 30 checks; block PASS, 30 checks; its `--release` run had not ended at this commit | release-1.3, 69bf6f0 | met |
+| sign-off | SIGNOFF PASS at every level | quad PASS, 29 checks, and PASS with `--release`, 30 checks; block PASS, 30 checks, and PASS with `--release`, 31 checks, the own deck for TM2.bR in both | release-1.3, 69bf6f0 | met |
 
 `signoff/pending` is empty. The plan's `core_clk` trunk on TopMetal1 is
 built in buffered form: each quad clock pin has a branch of three buf_16
@@ -184,7 +183,7 @@ the quad.
 | level | `make signoff` | `--release` |
 |---|---|---|
 | `qam_quad` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `qam_bank` | SIGNOFF PASS, 30 checks (DRC with the own deck for TM2.bR) | not ended at this commit |
+| `qam_bank` | SIGNOFF PASS, 30 checks (DRC with the own deck for TM2.bR) | SIGNOFF PASS, 31 checks (the own deck passes; the kit's extra rules are left out at this size) |
 
 The quad repeats release 1.2 to the digit. The block's placement, tree and
 routing follow release 1.2's, but not exactly: setup reads +0.375 ns
