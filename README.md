@@ -176,9 +176,9 @@ the flow and every sign-off ran at commit 69bf6f0, and the release commit
 adds that run's `runs/signoff.csv`, records, pictures and documents. In a
 clone of b521a89 the quad's flow was started at 05:00; the clone was moved
 to 69bf6f0, whose quad inputs are the same, while it ran, and `make
-signoff` ran from 06:20 to 10:24 (six flow threads, four sign-off cores),
-followed by both release runs, `make views` and one `--seed 12` draw of
-the quad.
+signoff` ran from 06:20 to 10:24 (six flow threads, four sign-off cores).
+Both release runs, `make views` and one `--seed 12` draw of the quad ran
+in the same clone beside it, each once the stage it reads had ended.
 
 | level | `make signoff` | `--release` |
 |---|---|---|
